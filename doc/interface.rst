@@ -137,7 +137,7 @@ registers. A read of a setting returns the shadow, which is the value in use.
    0x008     ``STATUS``       RO    0           bit 0 store busy
    0x00C     ``REFUSED``      W1C   0           bit ``t``: restart of tile ``t`` refused
    0x010     ``DESKEW_ERR``   W1C   0           bits 7:0 marker early, 15:8 late
-   0x014     ``ADAPT``        RW    0x0000A532  bit 0 format, 1 adapt, 7:4 mu_tap,
+   0x014     ``ADAPT``        RW    0x00008532  bit 0 format, 1 adapt, 7:4 mu_tap,
                                                 11:8 mu_phase, 15:12 mu_freq
    0x018     ``TRAIN_LEN``    RW    0x00000800  bits 15:0 training symbols
    0x01C     ``DESKEW_OVR``   RW    0           bits 7:0 override enable
