@@ -280,3 +280,166 @@ edge registers that drive ``xl_dout`` and ``xr_dout``. The receiver captures
 word enters the window one cycle after that, exactly two cycles after it
 left. The own word passes two matching registers. A carrier at the edge of
 the chip receives zeros.
+
+5. Top Datapath
+===============
+
+Samples enter at the bottom edge. Each carrier's word is registered at the
+pins, written into its 64-word delay line and read out with the carrier's
+active delay, so that every carrier's marked word reaches the tiles in the
+cycle that ``smp_sync`` defines (interface section 4). The deskewed word is
+registered and split by polarization. The X half goes to the lower tile of
+the column and the Y half, across the lower tile on M6 and M7, to the upper
+one, with equal latency. The tiles' symbols are registered in the top strip
+under the output pins.
+
+The tap store serves AXI access, snapshot and warm restart (interface
+section 5). Settings reach the tiles from ``clk``-domain shadows that load on
+the apply command.
+
+6. Clocks and Modes
+===================
+
+The macro has two synchronous clocks, which enter at the lower-left corner.
+
+.. table:: Clocks
+
+   =========  ========  ======================================================
+   Clock      Period    Domain
+   =========  ========  ======================================================
+   ``clk``    714 ps    tiles, deskew, tap store, counters, sample and symbol
+                        registers, shadows
+   ``aclk``   1,428 ps  AXI4-Lite slave and its register file
+   =========  ========  ======================================================
+
+``aclk`` is divided off-block from the same source. Each ``aclk`` edge
+arrives 0 to 100 ps after the coincident ``clk`` edge at the pins, at every
+corner, and the constraints give ``aclk`` that source latency range. Paths
+between the clocks are timed as synchronous paths of one ``clk`` period, so
+no synchronizer stands between them.
+
+``clk`` runs from the corner as a buffered trunk along the bottom strip to
+the centre column, then as an H-tree with its buffers in the channels, to
+every tile's clock pin at the middle of the tile's bottom edge and to the
+top's register groups at the same latency as the tiles' registers. Columns 0
+and 7 are mirror branches. Inside the tile the left and right exchange
+groups hang on a symmetric branch pair. Clock cells are LVT, and the trunk
+and H-tree run on M6 and M7 at double width and spacing. ``aclk`` is a twin
+of the trunk branch that serves the AXI corner.
+
+The insertion budget at SS is derived by segment from the floorplan's
+lengths and is corrected by the first clock tree.
+
+.. table:: Insertion budget at SS
+
+   ===========================  ========  ==========
+   Segment                      Length    Budget
+   ===========================  ========  ==========
+   Trunk, corner to centre      290 um    190 ps
+   H-tree to a tile clock pin   340 um    180 ps
+   Tile, pin to register        64 um     180 ps
+   Total                                  550 ps
+   Limit                                  650 ps
+   ===========================  ========  ==========
+
+Skew is held to 120 ps over every register of the macro. The tile's left and
+right exchange groups stay within 10 ps of each other, and the clock pins of
+columns 0 and 7 within 15 ps, so the macro's left- and right-edge exchange
+registers stay within 30 ps at every corner.
+
+The design is timed in two modes.
+
+.. table:: Modes
+
+   =========  ================================  ============================
+   Mode       Case analysis                     Clocks
+   =========  ================================  ============================
+   ``func``   ``scan_en`` = 0, ``test_mode`` =  ``clk`` 714 ps, ``aclk``
+              0                                 1,428 ps
+   ``shift``  ``scan_en`` = 1, ``test_mode`` =  every clock 10 ns
+              1
+   =========  ================================  ============================
+
+Every register is scanned except the synchronizer stages, and every clock
+gate is an ``ICGx1`` cell behind the wrapper ``clock_gate`` with its test
+enable on ``test_mode``. Each tile has four chains. The top joins chain
+``k`` of the two tiles of a column and adds four chains of its own, 36 in
+all. The reset synchronizers are bypassed in ``test_mode``.
+
+7. Port Budgets
+===============
+
+The macro's budgets are the specification's. They count from the mean clock
+arrival at the registers.
+
+.. table:: Macro port budgets
+
+   ==================  ================  =================  ===============
+   Ports               Input (min/max)   Output (min/max)   Clock
+   ==================  ================  =================  ===============
+   ``smp_*``           0 / 285 ps                           ``clk``
+   ``sym_*``                             0 / 320 ps         ``clk``
+   ``xl_*``, ``xr_*``  0 / 357 ps        -60 / 357 ps       ``clk``
+   ``s_axi_*``         0 / 714 ps        0 / 714 ps         ``aclk``
+   ``scan_*``,         0 / 357 ps        0 / 357 ps         ``clk``
+   ``test_mode``
+   every port, shift   0 / 3 ns          0 / 3 ns           every clock
+   ==================  ================  =================  ===============
+
+The tile's budgets follow from the top's floorplan. A tile's bottom-edge
+inputs come from top registers in the strip or channel below it. The
+longest such path, to a Y tile across the X tile on M6 and M7, is about
+150 um, so half a period is left to the top on each side. The exchange
+budgets equal the macro's less the top's wire from the edge tile to the
+macro edge, half a channel of 4 um, and keep the 60 ps hold.
+
+.. table:: Tile port budgets
+
+   ===========================================  =================  =================
+   Ports                                        Input (min/max)    Output (min/max)
+   ===========================================  =================  =================
+   ``smp_*``, ``cfg_*``, ``tap_*``, ``rst_n``   0 / 357 ps
+   ``sym_*``, ``evt_*``, ``tap_rdata``                             0 / 357 ps
+   ``xl_*``, ``xr_*``                           0 / 350 ps         -60 / 350 ps
+   ===========================================  =================  =================
+
+8. Floorplan
+============
+
+The macro is a rectangle of about 3:1. Tiles stand on a column pitch of one
+tile width plus one 8 um channel, and the macro leaves half a channel at its
+left and right edges, so abutted copies keep the same pitch and the exchange
+wires across the abutment are one channel long.
+
+.. table:: Regions, bottom to top
+
+   ============  ==========  ==================================================
+   Region        Height      Contents
+   ============  ==========  ==================================================
+   Bottom strip  about 45 um a deskew memory and the sample registers under
+                             each column, and the tap store, AXI slave,
+                             register file, counters and reset synchronizers at
+                             the left end
+   Channel       8 um        clock trunk, repeaters
+   Row X         one tile    ``u_tile_x0`` to ``u_tile_x7``
+   Channel       8 um        H-tree buffers, repeaters, reset pipeline
+   Row Y         one tile    ``u_tile_y0`` to ``u_tile_y7``
+   Top strip     about 6 um  symbol output registers under the output pins
+   ============  ==========  ==================================================
+
+A tile is about 64 um square at a starting utilization of 68%, which gives
+576 um by 195 um for the macro. All tiles are placed R0. Tiles route on M1
+to M5, the top on M1 to M7, and M8 and M9 carry only power. The memories'
+pins lie on their left edge on M4 and face the logic they serve, with room
+for hold buffers beside them.
+
+9. Power
+========
+
+The tile's grid has M1 and M2 rails and M5 straps, which are its supply
+pins. The top adds M6 and M7 straps that join the tiles' M5 pins, and a
+power-only mesh on M8 and M9. The drop limit of 2.5% per rail is shared as
+0.5% inside the tile and 2.0% in the top, because the drops add. The top's
+analysis is fed at the chip's bumps on M9, on a 40 um pitch per rail. Memory
+power uses the specification's estimates of 2.0 mW per 64x64 and 2.5 mW per
+256x64 memory, and each tile counts at the power of its own run.
