@@ -109,18 +109,50 @@ RTL ties ``scan_out`` low; chains are stitched by the flow.
    ``sym_mark``        1      out  symbol of a marked word
    ==================  =====  ===  ==========================================
 
-A read of tap address 48 returns the phase captured in the first held cycle,
-zero-extended, and 49 the captured frequency. A write to 48 or 49 loads the
-live phase or frequency. Other addresses beyond the taps read as 0 and ignore
-writes.
+A read of tap address 48 returns the phase, zero-extended, and 49 the
+frequency. Outside a hold and in the first held cycle these are the live
+values. From the second held cycle on they are the values captured in the
+first held cycle. A write to 48 or 49 loads the live phase or frequency.
+Other addresses beyond the taps read as 0 and ignore writes.
+
+``tap_rdata`` in cycle ``t + 1`` shows the value of cycle ``t``, so a write
+in cycle ``t`` is not yet visible there. A written tap is used by the FIR
+from cycle ``t + 2``. A write wins over an update of the same tap, or of the
+phase or frequency, in the same cycle, and the rest of that update group
+still updates. The update group counts every symbol from the first training
+symbol, whether or not an update takes place.
+
+.. table:: When the tile samples its settings
+
+   ==================================  ============================================
+   Input                               Sampled
+   ==================================  ============================================
+   ``cfg_format``, ``cfg_tile_id``     at the decision of each symbol
+   ``cfg_train_len``                   when training starts
+   ``cfg_mu_phase``, ``cfg_mu_freq``   at the phase detector of each symbol
+   ``cfg_mu_tap``                      at the gradient of each symbol
+   ``cfg_adapt``, ``tap_hold``         in the cycle that writes the taps
+   ``tap_restart``                     at once; the symbol at the decision in that
+                                       cycle is already in Acquire
+   ==================================  ============================================
+
+``evt_sym_err`` is one pulse for each training symbol whose decision differs
+from the training symbol in either part. ``evt_sat`` is one pulse for each
+symbol outside Acquire in which a FIR output or a soft output saturated.
+
+The tile's latency from ``smp_data`` at its port to ``sym_soft`` at its port
+is 10 cycles, and from ``smp_mark`` to ``sym_mark`` the same.
 
 3. Register Map
 ===============
 
-The AXI4-Lite slave has a 12-bit byte address and 32-bit data. It handles
-one write and one read at a time, and takes the write address and data in
-either order. ``WSTRB`` enables each byte of a register. Unmapped addresses
-read as 0 and ignore writes, with OKAY.
+The AXI4-Lite slave has a 12-bit byte address and 32-bit data. It holds one
+write and one read at a time, takes the write address and data in either
+order, and serves one access at a time. When a write and a read wait
+together, the kind that was not served last goes first. Address bits 1 and
+0 are ignored. ``WSTRB`` enables each byte of a register. Unmapped addresses
+read as 0 and ignore writes, with OKAY. Reserved bits read as 0, and writes
+to read-only registers or fields are ignored with OKAY.
 
 Settings are written into the register file on ``aclk`` and take effect in
 the ``clk`` domain only when the apply command copies them into the shadow
@@ -137,7 +169,7 @@ registers. A read of a setting returns the shadow, which is the value in use.
    0x008     ``STATUS``       RO    0           bit 0 store busy
    0x00C     ``REFUSED``      W1C   0           bit ``t``: restart of tile ``t`` refused
    0x010     ``DESKEW_ERR``   W1C   0           bits 7:0 marker early, 15:8 late
-   0x014     ``ADAPT``        RW    0x00008532  bit 0 format, 1 adapt, 7:4 mu_tap,
+   0x014     ``ADAPT``        RW    0x0000A532  bit 0 format, 1 adapt, 7:4 mu_tap,
                                                 11:8 mu_phase, 15:12 mu_freq
    0x018     ``TRAIN_LEN``    RW    0x00000800  bits 15:0 training symbols
    0x01C     ``DESKEW_OVR``   RW    0           bits 7:0 override enable
@@ -157,6 +189,59 @@ high half writes the whole 64-bit word. A read of the low half reads the
 word from the store and holds its high half, which a read of the high half
 returns.
 
+3.1 Serving Domain
+------------------
+
+Each access is served either on ``aclk`` or by the ``clk`` domain, which
+decides its behaviour across a reset (section 6). The domains are listed
+below.
+
+.. table:: Serving domain
+
+   ==========================================================  ======
+   Access                                                      Domain
+   ==========================================================  ======
+   read of ``ID``, ``COMMAND`` or an unmapped address          aclk
+   write of a setting, ``ID``, ``STATUS`` or an unmapped       aclk
+   address
+   read of ``STATUS``, ``REFUSED``, ``DESKEW_ERR``, a setting  clk
+   or a counter
+   write of ``COMMAND``, ``REFUSED``, ``DESKEW_ERR`` or a      clk
+   counter
+   read or write of ``STORE``                                  clk
+   ==========================================================  ======
+
+A write is answered once it has taken effect. An apply has then loaded the
+shadows, a clear has been made, and a store word has been written.
+
+3.2 Commands and Status
+-----------------------
+
+A ``COMMAND`` write acts only when ``WSTRB`` bit 0 is set. Bits written
+together act in the same cycle. Apply and retrain together restart the tiles
+with the new settings, because both reach the tiles in the same cycle.
+Snapshot and warm restart together start the snapshot, and the warm restart
+is ignored. Retrain acts at once, also while a snapshot or warm restart runs.
+
+A ``REFUSED`` or ``DESKEW_ERR`` bit is cleared by a write of 1 with the
+strobe of its byte. A bit that is set in the cycle of its clear stays set.
+``REFUSED`` bits are not cleared by a later successful restart.
+
+Each counter has 32 bits and stops at 0xFFFFFFFF. A write to a counter clears
+it, whatever its data and strobes. An event that reaches the counter in the
+cycle of the clear is counted after it, and the counter then reads 1. An
+event that a tile signals in one cycle is in its counter after the third
+``clk`` edge.
+
+3.3 Store Access
+----------------
+
+``WSTRB`` enables each byte of the write buffer. A write of the high half
+updates the enabled bytes of the buffer's high half and writes the whole
+buffer to the word. ``rst_n`` clears the write buffer and the held high
+half. While a snapshot or warm restart runs, an access to any ``STORE``
+address ends with SLVERR and changes neither the store nor the buffers.
+
 4. Deskew
 =========
 
@@ -171,6 +256,44 @@ is used. Every carrier's marked word then reaches its tiles in the same
 cycle, a fixed number of cycles after ``smp_sync``, together with the tiles'
 ``smp_mark``. Delays 1 to 63 are read from the memory and a delay of 0 comes
 from the write-data register through a bypass of equal latency.
+
+4.1 Timing
+----------
+
+Cycle ``u`` counts the cycles in which the pins hold a word. The tiles of
+carrier ``c`` receive, 5 cycles after cycle ``u``, the word
+``smp_data[c]`` of cycle ``u - d_c(u)`` and, as their ``smp_mark``, the
+``smp_sync`` of cycle ``u``. ``d_c(u)`` is the active delay, which takes its
+new value in the cycle of ``smp_sync``. The marked word is therefore read
+with the new delay, and the word before it with the old one. The latencies
+through the top are given below, where ``L_tile`` is the tile's own latency
+from its ``smp_mark`` to its ``sym_mark``.
+
+.. table:: Latencies
+
+   =============================================  ==================
+   Path                                           Cycles
+   =============================================  ==================
+   ``smp_data`` pins to the tiles' ``smp_data``   5 + ``d_c``
+   ``smp_sync`` pin to the tiles' ``smp_mark``    5
+   tiles' ``sym_*`` to the ``sym_*`` pins         1
+   ``smp_sync`` pin to ``sym_mark`` pins          6 + ``L_tile``
+   =============================================  ==================
+
+4.2 Rules
+---------
+
+The override is used only at a ``smp_sync`` whose marker is valid, so a late
+or early marker keeps the active delay also under an override. The error
+bits are set whether the override is on or not. A changed override is used
+from the first ``smp_sync`` after the write response of its apply command.
+``DESKEW[c]`` bits 13:8 read the active delay of the newest word.
+
+While ``rst_n`` is low, markers are ignored. The active delay is 0 after
+the reset, and the delay line holds only words from after it. A delay that
+reaches a word from before the end of the reset gives an undefined word. A
+measured delay never does, because its marker came after the reset, but an
+override can in the first 63 cycles.
 
 5. Tap Store
 ============
@@ -201,6 +324,56 @@ An AXI access to the store while a snapshot or warm restart runs ends with
 SLVERR and has no effect. A snapshot or restart command while one runs is
 ignored.
 
+5.1 Sequences
+-------------
+
+Both sequences take the tiles in the order ``x0`` to ``x7`` and then ``y0``
+to ``y7``, that is tile 0 to 15. The steps for one tile are listed below.
+
+.. table:: Snapshot of tile t
+
+   ====  ======================================================================
+   Step  Action
+   ====  ======================================================================
+   1     write 0 to word 15
+   2     raise ``tap_hold``, and wait 4 cycles
+   3     read taps 0 to ``12*TAPS-1``, then addresses 48 and 49, one a cycle
+   4     write each of words 0 to ``3*TAPS-1`` when its four taps are in,
+         then word 14
+   5     lower ``tap_hold``
+   6     write the completion word to word 15
+   ====  ======================================================================
+
+.. table:: Warm restart of tile t
+
+   ====  ======================================================================
+   Step  Action
+   ====  ======================================================================
+   1     read word 15, and if it is not the completion word set ``REFUSED``
+         bit ``t`` and go to the next tile
+   2     raise ``tap_hold``, and wait 4 cycles
+   3     write taps ``4w`` to ``4w+3`` from each of words 0 to ``3*TAPS-1``
+   4     write address 48 with bits 11:0 of word 14 and address 49 with
+         bits 31:16
+   5     pulse ``tap_restart`` while the tile is held
+   6     lower ``tap_hold`` in the next cycle
+   ====  ======================================================================
+
+A snapshot writes 0 into bits 15:12 and 63:32 of word 14 and leaves words
+``3*TAPS`` to 13 as they are. ``STATUS`` bit 0 reads 1 from the write
+response of the command until the last tile is done. The lengths of the
+sequences in ``clk`` cycles are given below.
+
+.. table:: Sequence lengths
+
+   ==============  ====================  ======================  =============
+   Sequence        Tile held             Per tile                TAPS = 3
+   ==============  ====================  ======================  =============
+   snapshot        ``12*TAPS + 12``      ``12*TAPS + 14``        800 in all
+   warm restart    ``21*TAPS + 21``      ``21*TAPS + 25``, or 4  1408 in all,
+                                         when refused            none refused
+   ==============  ====================  ======================  =============
+
 6. Resets
 =========
 
@@ -210,6 +383,34 @@ the shadows, the counters, the deskew and the store sequencer are in reset,
 and ``sym_valid`` is 0. The store's contents survive. While
 ``s_axi_aresetn`` is low the slave accepts no transfer and the datapath runs
 on its shadows.
+
+6.1 Reset Timing
+----------------
+
+Edges are counted from the first rising edge of the domain's clock that sees
+the pin's new level. A change of the pin close to an edge can be seen one
+edge later. In ``test_mode`` the synchronizers are bypassed and each count
+is 2 edges less. The counts are given below.
+
+.. table:: Reset timing
+
+   ==============================  ===========================================
+   Pin change                      Effect
+   ==============================  ===========================================
+   ``rst_n`` falls                 tiles' ``rst_n`` low after ``clk`` edge 5,
+                                   top registers reset at edge 6, ``sym_valid``
+                                   and ``sym_mark`` 0 after edge 6
+   ``rst_n`` rises                 normal operation from ``clk`` edge 6
+   ``s_axi_aresetn`` falls         READY, ``BVALID`` and ``RVALID`` 0 after
+                                   ``aclk`` edge 4
+   ``s_axi_aresetn`` rises         READY high after ``aclk`` edge 4, unless a
+                                   ``clk`` request is still outstanding
+   ==============================  ===========================================
+
+6.2 Accesses Across a Reset
+---------------------------
+
+The outcome of each case is given below.
 
 .. table:: Accesses across a reset
 
@@ -226,3 +427,17 @@ on its shadows.
    snapshot cut off by ``rst_n``               completion word stays cleared, a
                                                later restart refuses that tile
    ==========================================  ==================================
+
+An access served by the ``clk`` domain (section 3.1) is refused when it
+reaches that domain during the reset or when the reset cuts it off. An access
+whose last transfer (``AR``, or the later of ``AW`` and ``W``) the slave
+takes at ``clk`` edge 4 or later after ``rst_n`` rises is performed normally,
+and one taken at edge 3 or earlier is refused. An access cut off by the reset
+may have taken effect before its SLVERR.
+
+An ``s_axi_aresetn`` reset drops the response of an access in progress. A
+request that the ``clk`` domain has not yet taken is cancelled, and one that
+it has taken is finished. The register file follows the shadows throughout
+the reset. The shadows take the register file in the first cycle after
+``rst_n`` only when the ``aclk`` domain is not in reset at that edge, and
+otherwise keep their reset values.
