@@ -67,7 +67,9 @@ the chip gets zeros on its open exchange inputs.
 Scan chains 0 to 31 run through the tiles: chain ``4c + k`` enters
 ``u_tile_x<c>`` chain ``k``, continues through ``u_tile_y<c>`` chain ``k``
 and leaves at ``scan_out[4c + k]``. Chains 32 to 35 are the top's own. The
-RTL ties ``scan_out`` low; chains are stitched by the flow.
+RTL wires chains 0 to 31 through the tiles' scan ports and ties
+``scan_out[35:32]`` low, and the flow stitches the registers into every
+chain.
 
 2. Tile Ports
 =============
@@ -160,29 +162,29 @@ registers. A read of a setting returns the shadow, which is the value in use.
 
 .. table:: Registers
 
-   ========  ===============  ====  ==========  =====================================
-   Offset    Name             Acc.  Reset       Fields
-   ========  ===============  ====  ==========  =====================================
-   0x000     ``ID``           RO    0x5E0E0001  identity and version
-   0x004     ``COMMAND``      WO    0           bit 0 apply, 1 retrain, 2 snapshot,
-                                                3 warm restart; reads 0
-   0x008     ``STATUS``       RO    0           bit 0 store busy
-   0x00C     ``REFUSED``      W1C   0           bit ``t``: restart of tile ``t`` refused
-   0x010     ``DESKEW_ERR``   W1C   0           bits 7:0 marker early, 15:8 late
-   0x014     ``ADAPT``        RW    0x0000A532  bit 0 format, 1 adapt, 7:4 mu_tap,
-                                                11:8 mu_phase, 15:12 mu_freq
-   0x018     ``TRAIN_LEN``    RW    0x00000800  bits 15:0 training symbols
-   0x01C     ``DESKEW_OVR``   RW    0           bits 7:0 override enable
-   0x020+4c  ``DESKEW[c]``    RW    0           bits 5:0 override delay; RO 13:8
-                                                active delay
-   0x100+4t  ``ERR_COUNT[t]`` RC    0           training symbol errors, saturating
-   0x140+4t  ``SAT_COUNT[t]`` RC    0           saturation events, saturating
-   0x800+8w  ``STORE[w]``     RW    none        bits 31:0 low half of word ``w``
-   0x804+8w                   RW    none        bits 63:32, high half
-   ========  ===============  ====  ==========  =====================================
+   ========  ================  ====  ==========  =====================================
+   Offset    Name              Acc.  Reset       Fields
+   ========  ================  ====  ==========  =====================================
+   0x000     ``ID``            RO    0x5E0E0001  identity and version
+   0x004     ``COMMAND``       WO    0           bit 0 apply, 1 retrain, 2 snapshot,
+                                                 3 warm restart; reads 0
+   0x008     ``STATUS``        RO    0           bit 0 store busy
+   0x00C     ``REFUSED``       W1C   0           bit ``t``: restart of tile ``t`` refused
+   0x010     ``DESKEW_ERR``    W1C   0           bits 7:0 marker early, 15:8 late
+   0x014     ``ADAPT``         RW    0x0000A532  bit 0 format, 1 adapt, 7:4 mu_tap,
+                                                 11:8 mu_phase, 15:12 mu_freq
+   0x018     ``TRAIN_LEN``     RW    0x00000800  bits 15:0 training symbols
+   0x01C     ``DESKEW_OVR``    RW    0           bits 7:0 override enable
+   0x020+4c  ``DESKEW[c]``     RW    0           bits 5:0 override delay; RO 13:8
+                                                 active delay
+   0x100+4t  ``ERR_COUNT[t]``  WC    0           training symbol errors, saturating
+   0x140+4t  ``SAT_COUNT[t]``  WC    0           saturation events, saturating
+   0x800+8w  ``STORE[w]``      RW    none        bits 31:0 low half of word ``w``
+   0x804+8w                    RW    none        bits 63:32, high half
+   ========  ================  ====  ==========  =====================================
 
 ``ADAPT``, ``TRAIN_LEN``, ``DESKEW_OVR`` and ``DESKEW[c]`` bits 5:0 are
-settings. ``RC`` counters clear on any write. ``COMMAND`` bits are one-shot.
+settings. ``WC`` counters clear on any write. ``COMMAND`` bits are one-shot.
 
 A write of the low half of a store word is held in a buffer. A write of the
 high half writes the whole 64-bit word. A read of the low half reads the
@@ -267,7 +269,7 @@ carrier ``c`` receive, 5 cycles after cycle ``u``, the word
 new value in the cycle of ``smp_sync``. The marked word is therefore read
 with the new delay, and the word before it with the old one. The latencies
 through the top are given below, where ``L_tile`` is the tile's own latency
-from its ``smp_mark`` to its ``sym_mark``.
+from its ``smp_mark`` to its ``sym_mark`` (10 cycles, section 2).
 
 .. table:: Latencies
 
@@ -277,7 +279,7 @@ from its ``smp_mark`` to its ``sym_mark``.
    ``smp_data`` pins to the tiles' ``smp_data``   5 + ``d_c``
    ``smp_sync`` pin to the tiles' ``smp_mark``    5
    tiles' ``sym_*`` to the ``sym_*`` pins         1
-   ``smp_sync`` pin to ``sym_mark`` pins          6 + ``L_tile``
+   ``smp_sync`` pin to ``sym_mark`` pins          6 + ``L_tile`` = 16
    =============================================  ==================
 
 4.2 Rules
@@ -428,12 +430,14 @@ The outcome of each case is given below.
                                                later restart refuses that tile
    ==========================================  ==================================
 
+The table applies to the time in which the ``clk`` logic is held in reset,
+which begins and ends 6 ``clk`` edges after ``rst_n`` changes (section 6.1).
 An access served by the ``clk`` domain (section 3.1) is refused when it
-reaches that domain during the reset or when the reset cuts it off. An access
+reaches that domain during this time or when the reset cuts it off. An access
 whose last transfer (``AR``, or the later of ``AW`` and ``W``) the slave
-takes at ``clk`` edge 4 or later after ``rst_n`` rises is performed normally,
-and one taken at edge 3 or earlier is refused. An access cut off by the reset
-may have taken effect before its SLVERR.
+takes at ``clk`` edge 3 or earlier after ``rst_n`` rises is refused, and one
+taken at edge 4 or later is performed normally. An access cut off by the
+reset may have taken effect before its SLVERR.
 
 An ``s_axi_aresetn`` reset drops the response of an access in progress. A
 request that the ``clk`` domain has not yet taken is cancelled, and one that

@@ -28,13 +28,13 @@ The macro has two hardened levels.
 
 .. table:: Levels
 
-   ========  ==========  ====================================================
-   Level     Module      Contents
-   ========  ==========  ====================================================
-   Tile      ``eq_tile`` one carrier and one polarization, 16 copies
-   Top       ``eq_top``  deskew, tap store, AXI4-Lite slave, settings,
-                         counters, sample and symbol registers, 16 tiles
-   ========  ==========  ====================================================
+   ========  ===========  ====================================================
+   Level     Module       Contents
+   ========  ===========  ====================================================
+   Tile      ``eq_tile``  one carrier and one polarization, 16 copies
+   Top       ``eq_top``   deskew, tap store, AXI4-Lite slave, settings,
+                          counters, sample and symbol registers, 16 tiles
+   ========  ===========  ====================================================
 
 Tiles are ``u_tile_x0`` to ``u_tile_x7`` (polarization X, lower row) and
 ``u_tile_y0`` to ``u_tile_y7`` (polarization Y, upper row). The digit is the
@@ -413,19 +413,19 @@ wires across the abutment are one channel long.
 
 .. table:: Regions, bottom to top
 
-   ============  ==========  ==================================================
-   Region        Height      Contents
-   ============  ==========  ==================================================
-   Bottom strip  about 45 um a deskew memory and the sample registers under
-                             each column, and the tap store, AXI slave,
-                             register file, counters and reset synchronizers at
-                             the left end
-   Channel       8 um        clock trunk, repeaters
-   Row X         one tile    ``u_tile_x0`` to ``u_tile_x7``
-   Channel       8 um        H-tree buffers, repeaters, reset pipeline
-   Row Y         one tile    ``u_tile_y0`` to ``u_tile_y7``
-   Top strip     about 6 um  symbol output registers under the output pins
-   ============  ==========  ==================================================
+   ============  ===========  ==================================================
+   Region        Height       Contents
+   ============  ===========  ==================================================
+   Bottom strip  about 45 um  a deskew memory and the sample registers under
+                              each column, and the tap store, AXI slave,
+                              register file, counters and reset synchronizers at
+                              the left end
+   Channel       8 um         clock trunk, repeaters
+   Row X         one tile     ``u_tile_x0`` to ``u_tile_x7``
+   Channel       8 um         H-tree buffers, repeaters, reset pipeline
+   Row Y         one tile     ``u_tile_y0`` to ``u_tile_y7``
+   Top strip     about 6 um   symbol output registers under the output pins
+   ============  ===========  ==================================================
 
 A tile is about 64 um square at a starting utilization of 68%, which gives
 576 um by 195 um for the macro. All tiles are placed R0. Tiles route on M1
