@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------
+# Makefile
+# Build of the Sneezeweed-EQ levels
+# ----------------------------------------------------------------
+
+THREADS ?= 4
+BUILD   ?= build
+export THREADS
+
+include tools/tools.mk
+include flow/lib/asap7.mk
+
+# ================================================================
+# Stage stamps
+# ================================================================
+
+# A stamp holds a hash of the files and settings that a stage reads.
+# It is rewritten only when the hash changes, so a stage runs again
+# when its inputs change in content, not in date.
+# $(call stamp,FILES,WORDS)
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ================================================================
+# Levels
+# ================================================================
+
+.PHONY: all ci clean
+all: tile tile-clock
+
+include flow/eq_tile/eq_tile.mk
+
+# ----------------------------------------------------------------
+# Top level: flow/eq_top/eq_top.mk adds its targets and joins 'all'
+# ----------------------------------------------------------------
+-include flow/eq_top/eq_top.mk
+
+# ================================================================
+# Project checks
+# ================================================================
+
+-include scripts/checks.mk
+
+# ================================================================
+# Integration and cleaning
+# ================================================================
+
+# Layout checks of every landing
+ci: tile tile-check-fault tile-early
+
+clean:
+	rm -rf $(BUILD)/eq_tile $(BUILD)/eq_top

@@ -1,0 +1,152 @@
+# ----------------------------------------------------------------
+# flow.tcl
+# Shared procedures of the layout flow
+# ----------------------------------------------------------------
+
+# ================================================================
+# Files of a level
+# ================================================================
+
+proc stage_file {stage suffix} {
+    return [file join $::env(BUILD_DIR) $stage.$suffix]
+}
+
+proc report_file {name} {
+    file mkdir [file join $::env(BUILD_DIR) reports]
+    return [file join $::env(BUILD_DIR) reports $name]
+}
+
+# ================================================================
+# Loading and saving
+# ================================================================
+
+proc read_kit_lefs {} {
+    read_lef $::env(TECH_LEF)
+    foreach lef $::env(CELL_LEFS) {
+        read_lef $lef
+    }
+}
+
+proc read_corner_libraries {corner} {
+    foreach lib $::env(LIBS_$corner) {
+        read_liberty $lib
+    }
+}
+
+# Wire values of the kit for estimates before extraction, with the
+# level's own layer for clock nets
+proc set_wire_values {} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    if {[info exists ::clock_wire_layer]} {
+        set_wire_rc -clock -layer $::clock_wire_layer
+    }
+}
+
+proc open_stage {stage {corner SS}} {
+    set_thread_count $::env(THREADS)
+    read_corner_libraries $corner
+    read_db [stage_file $stage odb]
+    set_wire_values
+}
+
+proc save_stage {stage} {
+    write_db [stage_file $stage odb]
+    write_def [stage_file $stage def]
+}
+
+# Sources the hook of this name, if the flow's tools provide one.
+proc run_hook {name} {
+    if {![info exists ::env(FLOW_HOOKS)]} {
+        return
+    }
+    set hook [file join $::env(FLOW_HOOKS) $name.tcl]
+    if {[file exists $hook]} {
+        uplevel #0 [list source $hook]
+    }
+}
+
+# ================================================================
+# Reports
+# ================================================================
+
+# Counts of placed cells by kind, with the SLVT share of all cells
+# that are not physical only.
+proc report_cell_counts {file_name} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set counts [dict create cells 0 flops 0 scan_flops 0 clock_gates 0 \
+        slvt 0 lvt 0 rvt 0 buffers 0 taps 0 area 0.0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        set type [$master getType]
+        if {$type eq "CORE_WELLTAP"} {
+            dict incr counts taps
+            continue
+        }
+        if {[$master isFiller] || ![string match CORE* $type]} {
+            continue
+        }
+        dict incr counts cells
+        dict set counts area [expr {[dict get $counts area] + \
+            double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[regexp {^(DFF|SDF)} $name]} {
+            dict incr counts flops
+        }
+        if {[regexp {^SDF} $name]} {
+            dict incr counts scan_flops
+        }
+        if {[regexp {^ICG} $name]} {
+            dict incr counts clock_gates
+        }
+        if {[regexp {^BUF} $name]} {
+            dict incr counts buffers
+        }
+        switch -regexp -- $name {
+            {_SL$} { dict incr counts slvt }
+            {_L$}  { dict incr counts lvt }
+            {_R$}  { dict incr counts rvt }
+        }
+    }
+    set cells [dict get $counts cells]
+    dict set counts slvt_pct [expr {$cells ? 100.0 * [dict get $counts slvt] / $cells : 0.0}]
+    set channel [open $file_name w]
+    dict for {key value} $counts {
+        if {[string is double -strict $value] && ![string is integer -strict $value]} {
+            set value [format %.2f $value]
+        }
+        puts $channel [format "%-12s %s" $key $value]
+    }
+    close $channel
+    return $counts
+}
+
+# Setup and hold summary of the constraints loaded, with the worst
+# paths, for one mode and corner.
+proc report_stage_timing {prefix} {
+    set file_name [report_file $prefix.txt]
+    set wns [sta::worst_slack -max]
+    set tns [sta::total_negative_slack -max]
+    set hold [sta::worst_slack -min]
+    set channel [open $file_name w]
+    puts $channel [format "%-14s %10.1f ps" setup_wns [expr {min($wns, 0)}]]
+    puts $channel [format "%-14s %10.1f ps" setup_tns $tns]
+    puts $channel [format "%-14s %10.1f ps" worst_setup $wns]
+    puts $channel [format "%-14s %10.1f ps" worst_hold $hold]
+    close $channel
+    report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew input_pins} \
+        -digits 1 > [report_file $prefix.setup.rpt]
+    report_checks -path_delay min -group_path_count 10 -fields {fanout cap slew input_pins} \
+        -digits 1 > [report_file $prefix.hold.rpt]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators \
+        > [report_file $prefix.electrical.rpt]
+    return [list $wns $tns $hold]
+}
+
+# Mean of the early and late arrival of the rising clock at a pin
+proc clock_pin_arrival {pin} {
+    with_output_to_variable text { report_arrival -digits 3 $pin }
+    if {[regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    error "no rising clock arrival at [get_full_name $pin]"
+}
