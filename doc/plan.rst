@@ -390,8 +390,11 @@ The tile's budgets follow from the top's floorplan. A tile's bottom-edge
 inputs come from top registers in the strip or channel below it. The
 longest such path, to a Y tile across the X tile on M6 and M7, is about
 150 um, so half a period is left to the top on each side. The exchange
-budgets equal the macro's less the top's wire from the edge tile to the
-macro edge, half a channel of 4 um, and keep the 60 ps hold.
+budgets leave 350 ps inside each tile, which is the macro's 357 ps less
+about 7 ps for the top's wire from the edge tile to the macro edge. Between
+two tiles of one row the sender's 350 ps and the receiver's 350 ps leave
+14 ps for the 8 um channel, so each tile sees 364 ps outside it. The 60 ps
+output hold is kept.
 
 .. table:: Tile port budgets
 
@@ -400,7 +403,7 @@ macro edge, half a channel of 4 um, and keep the 60 ps hold.
    ===========================================  =================  =================
    ``smp_*``, ``cfg_*``, ``tap_*``, ``rst_n``   0 / 357 ps
    ``sym_*``, ``evt_*``, ``tap_rdata``                             0 / 357 ps
-   ``xl_*``, ``xr_*``                           0 / 350 ps         -60 / 350 ps
+   ``xl_*``, ``xr_*``                           0 / 364 ps         -60 / 364 ps
    ===========================================  =================  =================
 
 8. Floorplan
