@@ -1,0 +1,73 @@
+# ----------------------------------------------------------------
+# pdn.tcl
+# Macro power grid from the rails to the M9 mesh
+# ----------------------------------------------------------------
+
+source flow/eq_top/setup.tcl
+
+open_stage 2_1_floorplan
+run_hook pdn
+
+# ================================================================
+# Supply nets
+# ================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ================================================================
+# Cell rows and upper layers
+# ================================================================
+
+# Straps alternate VDD and VSS at half their pitch. The M6 straps
+# cross every tile and join its M5 straps. M8 and M9 carry only
+# power, and the M9 straps are the macro's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins [lindex $mesh_layers end]
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer $cell_strap_layer -width $cell_strap_width \
+    -pitch $cell_strap_pitch -offset [expr {$cell_strap_pitch / 4}] -snap_to_grid
+add_pdn_stripe -grid core -layer $tile_strap_layer -width $tile_strap_width \
+    -pitch $tile_strap_pitch -offset [expr {$tile_strap_pitch / 4}] -snap_to_grid
+add_pdn_stripe -grid core -layer $upper_strap_layer -width $upper_strap_width \
+    -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 4}] -snap_to_grid
+foreach layer $mesh_layers {
+    add_pdn_stripe -grid core -layer $layer -width $mesh_width \
+        -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}] -snap_to_grid
+}
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers [list M2 $cell_strap_layer]
+add_pdn_connect -grid core -layers [list $cell_strap_layer $tile_strap_layer]
+add_pdn_connect -grid core -layers [list $tile_strap_layer $upper_strap_layer] \
+    -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid core -layers [list $upper_strap_layer [lindex $mesh_layers 0]]
+add_pdn_connect -grid core -layers $mesh_layers -cut_pitch $cut_pitch_m8_m9
+
+# ================================================================
+# Tiles
+# ================================================================
+
+# The tiles' supply pins are their M5 straps, which the M6 straps
+# cross
+define_pdn_grid -name tiles -macro -cells {eq_tile} -voltage_domains CORE
+add_pdn_connect -grid tiles -layers [list M5 $tile_strap_layer]
+
+# ================================================================
+# SRAMs
+# ================================================================
+
+# The SRAMs' supply pins run along them on M4. Narrow M5 straps
+# cross them and meet the M6 straps.
+define_pdn_grid -name srams -macro -cells {fakeregfile_64x64 fakeram_256x64} \
+    -voltage_domains CORE -grid_over_pg_pins
+add_pdn_stripe -grid srams -layer M5 -width $cell_strap_width -pitch 2.160 -offset 0.540 \
+    -snap_to_grid
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers [list M5 $tile_strap_layer]
+
+pdngen
+
+save_stage 2_2_pdn
