@@ -430,8 +430,16 @@ wires across the abutment are one channel long.
    Top strip     about 6 um   symbol output registers under the output pins
    ============  ===========  ==================================================
 
-A tile is about 64 um square at a starting utilization of 68%, which gives
-576 um by 195 um for the macro. All tiles are placed R0. Tiles route on M1
+A tile is about 64 um square at a starting utilization of 68% by the
+plan's estimate, which gives 576 um by 195 um for the macro. The first
+synthesis gave 2,396 um2 of cells after the scan swap, so the tile is
+60.48 um square (220 rows of 0.27 um and 1,100 sites, with 0.54 um
+margins). The column pitch is the tile width plus an 8 um channel, rounded
+up to a 0.432 um step of whole sites and M3 to M6 tracks, 68.688 um. The
+macro is then 8 x 68.688 = 549.504 um wide and 188.190 um high (row X at
+53.136 um above the 45 um bottom strip and an 8 um channel, row Y at
+121.680 um, and a 6 um top strip), 103,411 um2 in all, an aspect ratio of
+2.92. All tiles are placed R0. Tiles route on M1
 to M5, the top on M1 to M7, and M8 and M9 carry only power. The memories'
 pins lie on their left edge on M4 and face the logic they serve, with room
 for hold buffers beside them.
@@ -443,6 +451,8 @@ The tile's grid has M1 and M2 rails and M5 straps, which are its supply
 pins. The top adds M6 and M7 straps that join the tiles' M5 pins, and a
 power-only mesh on M8 and M9. The drop limit of 2.5% per rail is shared as
 0.5% inside the tile and 2.0% in the top, because the drops add. The top's
-analysis is fed at the chip's bumps on M9, on a 40 um pitch per rail. Memory
+analysis is fed at the chip's bumps on M9, one bump per rail every 40 um in
+each direction, with the VSS bumps offset by 10 um in x and 20 um in y from
+the VDD bumps. Memory
 power uses the specification's estimates of 2.0 mW per 64x64 and 2.5 mW per
 256x64 memory, and each tile counts at the power of its own run.
