@@ -18,17 +18,81 @@
     "rtl/eq_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.714, "target_ns": 0.714}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": null,
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "eq_top_tb",
+    "instance": "dut.u_tile_x0",
+    "files": [
+      "rtl/top_pkg.sv",
+      "rtl/reset_sync.sv",
+      "rtl/sram_2p_64x64.sv",
+      "rtl/sram_1p_256x64.sv",
+      "rtl/top_reset_tree.sv",
+      "rtl/top_axi_slave.sv",
+      "rtl/top_regfile.sv",
+      "rtl/top_shadow.sv",
+      "rtl/top_access.sv",
+      "rtl/top_counters.sv",
+      "rtl/top_store_seq.sv",
+      "rtl/top_deskew.sv",
+      "rtl/top_sample_dist.sv",
+      "rtl/top_column_ctrl.sv",
+      "rtl/top_symbol_out.sv",
+      "rtl/eq_top.sv",
+      "rtl/models/fakeregfile_64x64.sv",
+      "rtl/models/fakeram_256x64.sv",
+      "tb/eq_axi_master.sv",
+      "tb/eq_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=case +case=qpsk_train_dd",
+      "+test=case +case=qam16_train_dd",
+      "+test=case +case=ring_exchange",
+      "+test=case +case=deskew_edges",
+      "+test=case +case=deskew_override",
+      "+test=case +case=saturation",
+      "+test=workload +case=workload",
+      "+test=reset_clk +case=qpsk_train_dd",
+      "+test=reset_axi +case=qam16_train_dd",
+      "+test=snapshot +case=qam16_train_dd",
+      "+test=regs"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/eq_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/eq_tile/eq_tile.mk", "sdc": ["constraints/eq_tile_func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": [
-    "Real-time MIMO adaptive equalization with carrier phase recovery",
-    "Long-haul coupled 4-core fiber transmission with real-time MIMO DSP"
-  ]}
+  "flow": {
+    "config": "flow/eq_tile/eq_tile.mk",
+    "sdc": [
+      "constraints/eq_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Real-time MIMO adaptive equalization with carrier phase recovery",
+      "Long-haul coupled 4-core fiber transmission with real-time MIMO DSP"
+    ]
+  }
 }
