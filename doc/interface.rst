@@ -423,7 +423,10 @@ The outcome of each case is given below.
    ``rst_n`` is low                            SLVERR once it ends
    access cut off by ``rst_n``                 SLVERR once the reset ends
    ``s_axi_aresetn`` while a ``clk`` request   READY outputs stay low after the
-   is outstanding                              reset until the request is finished
+   is outstanding                              reset until a request that the
+                                               ``clk`` domain has taken is finished,
+                                               and a request that it has not taken
+                                               is cancelled
    end of ``s_axi_aresetn``                    register file loads from shadows
    end of ``rst_n`` while ``aclk`` runs        shadows load from register file
    snapshot cut off by ``rst_n``               completion word stays cleared, a
@@ -433,11 +436,13 @@ The outcome of each case is given below.
 The table applies to the time in which the ``clk`` logic is held in reset,
 which begins and ends 6 ``clk`` edges after ``rst_n`` changes (section 6.1).
 An access served by the ``clk`` domain (section 3.1) is refused when it
-reaches that domain during this time or when the reset cuts it off. An access
-whose last transfer (``AR``, or the later of ``AW`` and ``W``) the slave
-takes at ``clk`` edge 3 or earlier after ``rst_n`` rises is refused, and one
-taken at edge 4 or later is performed normally. An access cut off by the
-reset may have taken effect before its SLVERR.
+reaches that domain during this time or when the reset cuts it off. An
+access whose last transfer (``AR``, or the later of ``AW`` and ``W``) the
+slave takes while the ``clk`` logic is held in reset is refused as well,
+even when it waits behind another access and would reach the ``clk`` domain
+after the reset. One taken after the ``clk`` logic leaves reset is performed
+normally. An access cut off by the reset may have taken effect before its
+SLVERR.
 
 An ``s_axi_aresetn`` reset drops the response of an access in progress. A
 request that the ``clk`` domain has not yet taken is cancelled, and one that

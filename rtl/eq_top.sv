@@ -836,6 +836,7 @@ module eq_top
   top_axi_slave u_axi (
     .aclk            (aclk),
     .rst_n           (aclk_rst_n),
+    .clk_rst_n       (access_rst_n),
     .s_axi_awaddr    (s_axi_awaddr),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),

@@ -8,6 +8,7 @@ module top_axi_slave
 (
   input  logic        aclk,
   input  logic        rst_n,
+  input  logic        clk_rst_n,
 
   input  logic [11:0] s_axi_awaddr,
   input  logic        s_axi_awvalid,
@@ -64,6 +65,8 @@ module top_axi_slave
   logic [3:0]  w_strb_q;
   logic        ar_full_q;
   logic [11:0] ar_addr_q;
+  logic        write_refused_q;
+  logic        read_refused_q;
 
   logic        awready_q;
   logic        wready_q;
@@ -89,8 +92,11 @@ module top_axi_slave
   logic        w_full_next;
   logic        ar_full_next;
   logic        drain_next;
+  logic        write_complete;
   logic        write_waiting;
   logic        read_waiting;
+  logic        write_refuse;
+  logic        read_refuse;
   logic        start;
   logic        start_write;
   logic        start_read;
@@ -137,6 +143,29 @@ module top_axi_slave
     end
   end
 
+  // An access whose last transfer is taken while the clk logic is in
+  // reset is refused, because the request would otherwise wait and be
+  // performed after the reset as if it had come later.
+  assign write_complete = aw_full_next & w_full_next & ~(aw_full_q & w_full_q);
+
+  always_ff @(posedge aclk) begin
+    if (!rst_n) begin
+      write_refused_q <= 1'b0;
+      read_refused_q  <= 1'b0;
+    end else begin
+      if (write_complete) begin
+        write_refused_q <= ~clk_rst_n;
+      end else if (write_done) begin
+        write_refused_q <= 1'b0;
+      end
+      if (ar_take) begin
+        read_refused_q <= ~clk_rst_n;
+      end else if (read_done) begin
+        read_refused_q <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge aclk) begin
     if (aw_take) begin
       aw_addr_q <= s_axi_awaddr;
@@ -155,14 +184,17 @@ module top_axi_slave
   // ----------------------------------------------------------------
 
   // A read and a write that wait together are served in turn
-  assign write_waiting = aw_full_q & w_full_q;
-  assign read_waiting  = ar_full_q;
+  assign write_remote  = is_clk_write(aw_addr_q);
+  assign read_remote   = is_clk_read(ar_addr_q);
+  assign write_refuse  = write_remote & write_refused_q;
+  assign read_refuse   = read_remote & read_refused_q;
+
+  // A refused access is answered only once the clk logic is out of reset
+  assign write_waiting = aw_full_q & w_full_q & ~(write_refuse & ~clk_rst_n);
+  assign read_waiting  = ar_full_q & ~(read_refuse & ~clk_rst_n);
   assign start         = state_q == IDLE && !clk_pending && (write_waiting || read_waiting);
   assign start_write   = start && write_waiting && !(read_waiting && prefer_read_q);
   assign start_read    = start && !start_write;
-
-  assign write_remote = is_clk_write(aw_addr_q);
-  assign read_remote  = is_clk_read(ar_addr_q);
   assign local_rdata  = ar_addr_q[11:2] == ADDR_ID[11:2] ? ID_VALUE : 32'd0;
 
   // Settings are written here, on aclk
@@ -192,7 +224,11 @@ module top_axi_slave
           if (start_write) begin
             prefer_read_q   <= 1'b1;
             request_write_q <= 1'b1;
-            if (write_remote) begin
+            if (write_refuse) begin
+              bvalid_q <= 1'b1;
+              bresp_q  <= SLVERR;
+              state_q  <= WRITE_RESPONSE;
+            end else if (write_remote) begin
               request_q <= 1'b1;
               state_q   <= WAIT;
             end else begin
@@ -203,7 +239,12 @@ module top_axi_slave
           end else if (start_read) begin
             prefer_read_q   <= 1'b0;
             request_write_q <= 1'b0;
-            if (read_remote) begin
+            if (read_refuse) begin
+              rvalid_q <= 1'b1;
+              rresp_q  <= SLVERR;
+              rdata_q  <= '0;
+              state_q  <= READ_RESPONSE;
+            end else if (read_remote) begin
               request_q <= 1'b1;
               state_q   <= WAIT;
             end else begin
