@@ -99,9 +99,14 @@ package eq_pkg;
   // ----------------------------------------------------------------
 
   // FIR tap in use, sat(rnd(tap, 10), 6)
+  // The shift is taken at the tap's full width before it is narrowed,
+  // because a size cast around the shift was read as a narrowing of
+  // the tap itself by one of the tools.
   function automatic coeff_t tap_coefficient(input tap_t tap);
+    tap_t                       shifted;
     logic signed [COEFF_BITS:0] rounded;
-    rounded = (COEFF_BITS + 1)'(tap >>> 10) + (COEFF_BITS + 1)'(tap[9]);
+    shifted = tap >>> 10;
+    rounded = shifted[COEFF_BITS:0] + {{COEFF_BITS{1'b0}}, tap[9]};
     if (rounded > 7'sd31) begin
       return 6'sd31;
     end

@@ -42,6 +42,7 @@ module tile_phase_loop
   detector_t      freq_step;
   logic           freq_round;
   phase_t         theta_next;
+  freq_t          freq_shifted;
   freq_sum_t      freq_sum;
   freq_t          freq_next;
   freq_t          freq;
@@ -83,14 +84,17 @@ module tile_phase_loop
   // Phase and frequency
   // ----------------------------------------------------------------
 
-  // theta + rnd(f, 6) + rnd(pd, mu_phase), modulo 4096
-  assign theta_next = theta
-                    + phase_t'(freq >>> 6)
-                    + phase_t'(freq[5])
-                    + phase_step
-                    + phase_t'(phase_round);
+  // theta + rnd(f, 6) + rnd(pd, mu_phase), modulo 4096. Shifts are
+  // taken at full width and single bits are widened by concatenation,
+  // because casts around them were read differently by the tools.
+  assign freq_shifted = freq >>> 6;
+  assign theta_next   = theta
+                      + freq_shifted[PHASE_BITS-1:0]
+                      + {{(PHASE_BITS - 1){1'b0}}, freq[5]}
+                      + phase_step
+                      + {{(PHASE_BITS - 1){1'b0}}, phase_round};
 
-  assign freq_sum = freq_sum_t'(freq) + freq_sum_t'(freq_step) + freq_sum_t'(freq_round);
+  assign freq_sum = freq_sum_t'(freq) + freq_sum_t'(freq_step) + freq_sum_t'({{FREQ_BITS{1'b0}}, freq_round});
 
   always_comb begin
     if (freq_sum > FREQ_MAX) begin
