@@ -1,0 +1,39 @@
+# ----------------------------------------------------------------
+# signoff.mk
+# Sign-off runs of the function checks and every level
+# ----------------------------------------------------------------
+
+SIGNOFF_RUNS   = $(BUILD)/signoff_runs
+SIGNOFF_GROUPS = lock,design,bench,mutants
+
+# ================================================================
+# Function checks of every landing
+# ================================================================
+
+# The bench and the mutants need only the sources. The tile is judged
+# through the top's bench, so both levels run the same bench.
+.PHONY: function-tile function-top function
+function-tile:
+	signoff run signoff/eq_tile.toml -j $(THREADS) --only $(SIGNOFF_GROUPS) \
+	    --out $(SIGNOFF_RUNS)/eq_tile_function
+
+function-top:
+	signoff run signoff/eq_top.toml -j $(THREADS) --only $(SIGNOFF_GROUPS) \
+	    --out $(SIGNOFF_RUNS)/eq_top_function
+
+function: function-tile function-top
+
+# ================================================================
+# Whole sign-off
+# ================================================================
+
+# Every level from a clean build to GDS, the tile first, then the
+# project's own checks. Every step runs, and the target fails if any
+# of them failed.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	for step in tile-signoff top-signoff check-reset check-vt check-pins check-scan; do \
+	    $(MAKE) $$step || { echo "signoff: $$step failed"; status=1; }; \
+	done; \
+	exit $$status
