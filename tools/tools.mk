@@ -47,3 +47,7 @@ PNR_VERSION := $(shell $(PNR) --version)
 
 SIM   = poppy sim
 EQUIV = eqcheck
+
+# $(call equiv_run,TOP,RTL,NETLIST,FOLDER,REMOVED_OUTPUTS,ZERO_INPUTS,CLOCKS)
+# Only an exit of 0 from eqcheck passes.
+equiv_run = tools/equiv.sh '$(1)' '$(2)' '$(3)' '$(4)' '$(5)' '$(6)' '$(7)' '$(LIBS_SS)'
