@@ -1,3 +1,8 @@
 run,date,level,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cell area um2,commit,note
 tile-1,2026-12-20,eq_tile,placement,0.0,0.0,18.4,-,-,2544.9,c3f450a,TAPS 3; 19681 cells; 60.48 um die; SS func ideal clock
 top-1,2026-12-20,eq_top,placement,0.0,0.0,-43.4,-,-,4355.3,608930d,30916 cells; 549.5 x 188.2 um; SS func ideal clock; hold not yet repaired
+tile-2,2026-12-20,eq_tile,detailed route,0.0,0.0,3.0,0,0,2569.5,uncommitted,placement and clock tree of tile-1 routed on M2-M5 by a scratch script; SS func only; die size kept
+tile-3,2026-12-20,eq_tile,GDS and sign-off,0.0,0.0,2.7,0,0,2557.8,uncommitted,exchange registers at their pins on a branch pair; sign-off logic timing layout decks; branch buffer names clash with their nets; flow drop 2.4% VDD 3.7% VSS
+tile-4,2026-12-20,eq_tile,detailed route,0.0,0.0,7.0,0,0,-,uncommitted,grid study of six new strap settings; 1.344 um pitch with 0.216 um straps gives 0.39% VDD 0.37% VSS at default activity
+tile-5,2026-12-20,eq_tile,whole sign-off,0.0,0.0,9.7,0,0,2577.0,uncommitted,SIGNOFF FAIL on rtl and mutants (read_slang sign extension of a cast bit) and record; 10.0 mW and 0.09% drop on the workload
+tile-6,2026-12-20,eq_tile,whole sign-off,0.0,0.0,9.7,0,0,2577.0,uncommitted,SIGNOFF PASS with --record after the casts of b24bfd3; same netlist and layout as tile-5; setup 9.6 ps SS

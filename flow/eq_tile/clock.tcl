@@ -5,7 +5,7 @@
 
 source flow/eq_tile/setup.tcl
 
-open_stage 3_3_place
+open_stage 3_3_place $repair_corners
 read_sdc $func_sdc
 
 # Delay cells are free for hold repair. SLVT stays barred, as in
@@ -13,6 +13,109 @@ read_sdc $func_sdc
 set_dont_use [get_lib_cells [concat $dont_use_cells $slvt_cells]]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 run_hook clock
+
+# ================================================================
+# Exchange branch pair
+# ================================================================
+
+# The left and right exchange groups each get a branch buffer beside
+# their columns, at mirrored places, and one pair buffer on the
+# middle line of the tile drives both. The tree below treats the pair
+# buffer as one sink, so both groups share every cell above it.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set clock_net [[$block findBTerm clk] getNet]
+
+proc exchange_group {inputs outputs} {
+    set cells [concat \
+        [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells] \
+        [get_fanin -to [get_ports $outputs] -startpoints_only -only_cells]]
+    set insts {}
+    foreach cell $cells {
+        lappend insts [[ord::get_db_block] findInst [get_full_name $cell]]
+    }
+    return $insts
+}
+
+set left_group  [exchange_group xl_din* xl_dout*]
+set right_group [exchange_group xr_din* xr_dout*]
+
+set left_x_max 0
+set left_y_min {}
+set left_y_max 0
+foreach inst $left_group {
+    set box [$inst getBBox]
+    set left_x_max [expr {max($left_x_max, [$box xMax])}]
+    set left_y_min [expr {$left_y_min eq {} ? [$box yMin] : min($left_y_min, [$box yMin])}]
+    set left_y_max [expr {max($left_y_max, [$box yMax])}]
+}
+
+set branch_master [$db findMaster $exchange_branch_buffer]
+set pair_master   [$db findMaster $exchange_pair_buffer]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set site [expr {round($site_width * $dbu)}]
+set die_width [[$block getDieArea] xMax]
+
+# The row in the middle of the groups, whose height both sides share
+set middle_y [expr {($left_y_min + $left_y_max) / 2}]
+set middle_row {}
+foreach row [$block getRows] {
+    set row_y [lindex [$row getOrigin] 1]
+    if {$row_y <= $middle_y && $middle_y < $row_y + [[$row getSite] getHeight]} {
+        set middle_row $row
+    }
+}
+set row_y [lindex [$middle_row getOrigin] 1]
+set row_orient [$middle_row getOrient]
+
+set left_x  [expr {$left_x_max + 4 * $site}]
+set right_x [expr {$die_width - $left_x - [$branch_master getWidth]}]
+set pair_x  [expr {($die_width - [$pair_master getWidth]) / 2}]
+set pair_x  [expr {$pair_x - $pair_x % $site}]
+
+proc clock_cell {master name x y orient} {
+    set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    return $inst
+}
+
+proc clock_net {name} {
+    return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+set pair_buffer  [clock_cell $pair_master clock_exchange_pair_buffer $pair_x $row_y $row_orient]
+set left_buffer  [clock_cell $branch_master clock_exchange_left_buffer $left_x $row_y $row_orient]
+set right_buffer [clock_cell $branch_master clock_exchange_right_buffer $right_x $row_y $row_orient]
+
+set pair_net  [clock_net clock_exchange_pair]
+set left_net  [clock_net clock_exchange_left]
+set right_net [clock_net clock_exchange_right]
+foreach net [list $pair_net $left_net $right_net] {
+    $net setSigType CLOCK
+}
+
+[$pair_buffer findITerm A] connect $clock_net
+[$pair_buffer findITerm Y] connect $pair_net
+[$left_buffer findITerm A] connect $pair_net
+[$right_buffer findITerm A] connect $pair_net
+[$left_buffer findITerm Y] connect $left_net
+[$right_buffer findITerm Y] connect $right_net
+foreach {group net} [list $left_group $left_net $right_group $right_net] {
+    foreach inst $group {
+        set clock_pin [$inst findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $net
+    }
+}
+global_connect
+
+# The resizer and the tree builder would rebuild cells put in by hand
+set_dont_touch [get_cells {clock_exchange_pair_buffer clock_exchange_left_buffer clock_exchange_right_buffer}]
+set_dont_touch [get_nets {clock_exchange_pair clock_exchange_left clock_exchange_right}]
+
+detailed_placement
 
 # ================================================================
 # Tree
@@ -33,34 +136,15 @@ save_stage 4_1_cts
 set ::clock_tree_built 1
 read_sdc $func_sdc
 estimate_parasitics -placement
+report_corner_timing 4_cts_tree $repair_corners
 
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 
 estimate_parasitics -placement
-report_stage_timing 4_cts_repair_func_ss
+report_corner_timing 4_cts_repair $repair_corners
 report_clock_skew > [report_file 4_cts_skew.rpt]
-
-# Arrival at the left and right exchange registers, which the top
-# needs within 10 ps of each other
-set channel [open [report_file 4_cts_exchange.txt] w]
-foreach side {xl xr} {
-    set registers [concat \
-        [get_fanin -to [get_ports ${side}_dout*] -startpoints_only -only_cells] \
-        [get_fanout -from [get_ports ${side}_din*] -endpoints_only -only_cells]]
-    set arrivals {}
-    foreach register $registers {
-        foreach pin [get_pins -of_objects $register -filter "is_clock == 1"] {
-            lappend arrivals [clock_pin_arrival $pin]
-        }
-    }
-    if {[llength $arrivals]} {
-        puts $channel [format "%-3s %4d registers  min %7.1f  max %7.1f ps" $side [llength $arrivals] \
-            [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-    }
-}
-close $channel
 
 save_stage 4_2_cts_repair
 report_cell_counts [report_file 4_cts_cells.txt]

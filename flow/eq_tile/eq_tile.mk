@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------
 # eq_tile.mk
-# Tile flow from synthesis to its placed views and clock tree
+# Tile flow from synthesis to GDS, views and sign-off
 # ----------------------------------------------------------------
 
 TILE_BUILD = $(BUILD)/eq_tile
@@ -9,17 +9,36 @@ TILE_INC  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 TILE_FUNC_SDC  = constraints/eq_tile_func.sdc
 TILE_SHIFT_SDC = constraints/eq_tile_shift.sdc
+TILE_HOOKS     = floorplan pdn scan place clock global_route route fill eco final
 TILE_SETUP     = flow/eq_tile/setup.tcl flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/asap7.tcl \
-                 flow/lib/asap7.mk $(wildcard $(FLOW_HOOKS)/*.tcl)
+                 flow/lib/asap7.mk $(wildcard $(TILE_HOOKS:%=$(FLOW_HOOKS)/%.tcl))
 TILE_WORDS     = $(PNR_VERSION) threads=$(THREADS)
+TILE_CORNERS   = ss tt ff
+TILE_MODES     = func shift
 
 # $(call tile_run,SCRIPT,LOG,ENVIRONMENT)
 tile_run = @echo "eq_tile: $(2)"; mkdir -p $(TILE_BUILD)/logs; \
            BUILD_DIR=$(TILE_BUILD) $(3) $(call pnr_run,$(1),$(TILE_BUILD)/logs/$(2).log) \
            || { tail -20 $(TILE_BUILD)/logs/$(2).log; exit 1; }
 
+# $(call tile_stage,STAGE,INPUT,SCRIPT,LOG)
+# A stage with a stamp of its input database, script, settings and
+# functional constraints
+define tile_stage
+$(TILE_BUILD)/stamps/$(1): $(TILE_BUILD)/$(2).odb FORCE
+	$$(call stamp,$$< $(3) $$(TILE_SETUP) $$(TILE_FUNC_SDC),$$(TILE_WORDS))
+
+$(TILE_BUILD)/$(1).odb: $(TILE_BUILD)/stamps/$(1)
+	$$(call tile_run,$(3),$(4))
+
+$(TILE_BUILD)/$(1).def: $(TILE_BUILD)/$(1).odb ;
+endef
+
+upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+
 .PHONY: tile tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-report \
-        tile-views tile-picture tile-check tile-check-fault tile-early tile-clock
+        tile-views tile-picture tile-check tile-check-fault tile-early tile-clock \
+        tile-route tile-gds tile-signoff tile-results tile-equiv tile-ci
 
 tile: tile-report tile-views tile-picture tile-check
 
@@ -70,11 +89,7 @@ $(TILE_BUILD)/2_3_scan.odb: $(TILE_BUILD)/stamps/scan
 
 tile-place: $(TILE_BUILD)/3_3_place.odb
 
-$(TILE_BUILD)/stamps/place: $(TILE_BUILD)/2_3_scan.odb FORCE
-	$(call stamp,$< flow/eq_tile/place.tcl $(TILE_SETUP) $(TILE_FUNC_SDC),$(TILE_WORDS))
-
-$(TILE_BUILD)/3_3_place.odb: $(TILE_BUILD)/stamps/place
-	$(call tile_run,flow/eq_tile/place.tcl,3_place)
+$(eval $(call tile_stage,3_3_place,2_3_scan,flow/eq_tile/place.tcl,3_place))
 
 TILE_PLACED_REPORTS = $(TILE_BUILD)/reports/3_place_func_ss.txt $(TILE_BUILD)/reports/3_place_shift_ss.txt
 tile-report: $(TILE_PLACED_REPORTS)
@@ -86,50 +101,111 @@ $(TILE_BUILD)/reports/3_place_%_ss.txt: $(TILE_BUILD)/stamps/report
 	$(call tile_run,flow/eq_tile/report.tcl,3_place_$*_report,MODE=$* STAGE=3_3_place CLOCK_TREE=0 REPORT=3_place_$*_ss)
 
 # ================================================================
-# Views for the top
-# ================================================================
-
-TILE_VIEWS = $(TILE_BUILD)/views/eq_tile.lef $(foreach corner,SS TT FF,$(TILE_BUILD)/views/eq_tile_$(corner).lib)
-tile-views: $(TILE_VIEWS)
-
-$(TILE_BUILD)/stamps/views: $(TILE_BUILD)/3_3_place.odb FORCE
-	$(call stamp,$< flow/eq_tile/views.tcl $(TILE_SETUP) $(TILE_FUNC_SDC),$(TILE_WORDS))
-
-$(TILE_BUILD)/views/eq_tile.lef: $(TILE_BUILD)/stamps/views
-	$(call tile_run,flow/eq_tile/views.tcl,views_lef,CORNER=LEF STAGE=3_3_place)
-
-# One session a corner, so that each view keeps its own clock-to-output
-$(TILE_BUILD)/views/eq_tile_%.lib: $(TILE_BUILD)/stamps/views
-	$(call tile_run,flow/eq_tile/views.tcl,views_$*,CORNER=$* STAGE=3_3_place)
-
-# ================================================================
 # Clock tree
 # ================================================================
 
-tile-clock: $(TILE_BUILD)/reports/4_cts_func_ss.txt $(TILE_BUILD)/reports/4_cts_shift_ss.txt
+TILE_CLOCK_REPORTS = $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/reports/4_2_cts_repair_clock_$(corner).txt)
+tile-clock: $(TILE_BUILD)/reports/4_cts_func_ss.txt $(TILE_BUILD)/reports/4_cts_shift_ss.txt $(TILE_CLOCK_REPORTS)
 
-$(TILE_BUILD)/stamps/clock: $(TILE_BUILD)/3_3_place.odb FORCE
-	$(call stamp,$< flow/eq_tile/clock.tcl $(TILE_SETUP) $(TILE_FUNC_SDC),$(TILE_WORDS))
-
-$(TILE_BUILD)/4_2_cts_repair.odb: $(TILE_BUILD)/stamps/clock
-	$(call tile_run,flow/eq_tile/clock.tcl,4_cts)
+$(eval $(call tile_stage,4_2_cts_repair,3_3_place,flow/eq_tile/clock.tcl,4_cts))
 
 $(TILE_BUILD)/stamps/clock_report: $(TILE_BUILD)/4_2_cts_repair.odb FORCE
-	$(call stamp,$< flow/eq_tile/report.tcl $(TILE_SETUP) $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC),$(TILE_WORDS))
+	$(call stamp,$< flow/eq_tile/report.tcl flow/eq_tile/clock_report.tcl $(TILE_SETUP) $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC),$(TILE_WORDS))
 
 $(TILE_BUILD)/reports/4_cts_%_ss.txt: $(TILE_BUILD)/stamps/clock_report
 	$(call tile_run,flow/eq_tile/report.tcl,4_cts_$*_report,MODE=$* STAGE=4_2_cts_repair CLOCK_TREE=1 REPORT=4_cts_$*_ss)
+
+$(TILE_BUILD)/reports/4_2_cts_repair_clock_%.txt: $(TILE_BUILD)/stamps/clock_report
+	$(call tile_run,flow/eq_tile/clock_report.tcl,4_cts_clock_$*,CORNER=$(call upper,$*) STAGE=4_2_cts_repair)
+
+# ================================================================
+# Routing, fill and ECO
+# ================================================================
+
+tile-route: tile-results
+
+$(eval $(call tile_stage,5_1_grt,4_2_cts_repair,flow/eq_tile/global_route.tcl,5_1_grt))
+$(eval $(call tile_stage,5_2_route,5_1_grt,flow/eq_tile/route.tcl,5_2_route))
+$(eval $(call tile_stage,5_3_fill,5_2_route,flow/eq_tile/fill.tcl,5_3_fill))
+$(eval $(call tile_stage,6_1_eco,5_3_fill,flow/eq_tile/eco.tcl,6_1_eco))
+$(eval $(call tile_stage,6_final,6_1_eco,flow/eq_tile/final.tcl,6_final))
+
+$(TILE_BUILD)/6_final.v $(TILE_BUILD)/6_final.spef $(TILE_BUILD)/reports/6_final_drc.txt \
+    $(TILE_BUILD)/reports/6_final_cells.txt: $(TILE_BUILD)/6_final.odb ;
+
+# ================================================================
+# Final timing and clock reports
+# ================================================================
+
+TILE_FINAL_TIMING = $(foreach mode,$(TILE_MODES),$(foreach corner,$(TILE_CORNERS),\
+                        $(TILE_BUILD)/reports/6_final_timing_$(mode)_$(corner).txt))
+TILE_FINAL_CLOCK  = $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/reports/6_final_clock_$(corner).txt)
+
+$(TILE_BUILD)/stamps/final_report: $(TILE_BUILD)/6_final.odb FORCE
+	$(call stamp,$< flow/eq_tile/report.tcl flow/eq_tile/clock_report.tcl $(TILE_SETUP) $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC),$(TILE_WORDS))
+
+$(TILE_BUILD)/reports/6_final_timing_%.txt: $(TILE_BUILD)/stamps/final_report
+	$(call tile_run,flow/eq_tile/report.tcl,6_final_timing_$*,\
+	    MODE=$(word 1,$(subst _, ,$*)) CORNER=$(call upper,$(word 2,$(subst _, ,$*))) \
+	    STAGE=6_final CLOCK_TREE=1 REPORT=6_final_timing_$*)
+
+$(TILE_BUILD)/reports/6_final_clock_%.txt: $(TILE_BUILD)/stamps/final_report
+	$(call tile_run,flow/eq_tile/clock_report.tcl,6_final_clock_$*,CORNER=$(call upper,$*) STAGE=6_final)
+
+# Router violations and negative slack fail unless signoff/pending
+# lists them
+tile-results: $(TILE_FINAL_TIMING) $(TILE_FINAL_CLOCK) $(TILE_BUILD)/reports/6_final_drc.txt
+	@python3 flow/lib/check_results.py --design eq_tile --pending signoff/pending \
+	    --drc $(TILE_BUILD)/reports/6_final_drc.txt $(TILE_FINAL_TIMING)
+
+# ================================================================
+# GDS and views for the top
+# ================================================================
+
+tile-gds: $(TILE_BUILD)/6_final.gds
+
+$(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.def flow/lib/stream_gds.py
+	@echo "eq_tile: 6_final.gds"
+	@klayout -zz -r flow/lib/stream_gds.py -rd def_file=$< -rd gds_file=$(@:.gds=.new.gds) \
+	    -rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(TECH_LEF) $(CELL_LEFS)" \
+	    -rd cell_gds="$(CELL_GDS)" > $(TILE_BUILD)/logs/6_final_gds.log 2>&1 \
+	    || { tail -20 $(TILE_BUILD)/logs/6_final_gds.log; exit 1; }
+	@mv $(@:.gds=.new.gds) $@
+
+TILE_VIEWS = $(TILE_BUILD)/views/eq_tile.lef $(TILE_BUILD)/views/eq_tile.gds \
+             $(foreach corner,SS TT FF,$(TILE_BUILD)/views/eq_tile_$(corner).lib)
+tile-views: $(TILE_VIEWS)
+
+$(TILE_BUILD)/stamps/views: $(TILE_BUILD)/6_final.odb FORCE
+	$(call stamp,$< flow/eq_tile/views.tcl $(TILE_SETUP) $(TILE_FUNC_SDC),$(TILE_WORDS))
+
+$(TILE_BUILD)/views/eq_tile.lef: $(TILE_BUILD)/stamps/views
+	$(call tile_run,flow/eq_tile/views.tcl,views_lef,CORNER=LEF STAGE=6_final)
+
+# One run a corner, so that each view keeps its own clock-to-output
+$(TILE_BUILD)/views/eq_tile_%.lib: $(TILE_BUILD)/stamps/views
+	$(call tile_run,flow/eq_tile/views.tcl,views_$*,CORNER=$* STAGE=6_final)
+
+$(TILE_BUILD)/views/eq_tile.gds: $(TILE_BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
 
 # ================================================================
 # Picture and checks
 # ================================================================
 
-tile-picture: $(TILE_BUILD)/eq_tile_placed.png
+tile-picture: $(TILE_BUILD)/eq_tile_routed.png
 
-$(TILE_BUILD)/eq_tile_placed.png: $(TILE_BUILD)/3_3_place.odb scripts/picture.tcl
+# Module groups of the picture, with their legend
+TILE_PICTURE_GROUPS = u_fir:FIR_bank u_tap_bank:tap_bank u_gradient:gradient \
+                      u_back_rotate:back_rotation u_rotate,u_phase_table:rotation \
+                      u_window,u_exchange:window,_exchange \
+                      u_phase_loop,u_decide,u_prbs,u_control:phase_loop,_slicer
+
+$(TILE_BUILD)/eq_tile_routed.png: $(TILE_BUILD)/6_final.def flow/lib/picture.py
 	@echo "eq_tile: picture"
-	@QT_QPA_PLATFORM=offscreen DEF=$(TILE_BUILD)/3_3_place.def PICTURE=$@ \
-	    openroad -no_init -no_splash -exit scripts/picture.tcl > $(TILE_BUILD)/logs/picture.log 2>&1 \
+	@klayout -zz -r flow/lib/picture.py -rd def_file=$< -rd lef_files="$(TECH_LEF) $(CELL_LEFS)" \
+	    -rd png_file=$@ -rd groups="$(TILE_PICTURE_GROUPS)" > $(TILE_BUILD)/logs/picture.log 2>&1 \
 	    || { tail -20 $(TILE_BUILD)/logs/picture.log; exit 1; }
 
 tile_check = SETUP=flow/eq_tile/setup.tcl DEF=$(1) \
@@ -148,7 +224,28 @@ tile-check-fault: $(TILE_BUILD)/3_3_place.def
 	@echo "floorplan check failed on the misplaced pin, as it must:"
 	@grep -E '^FAIL' $(TILE_BUILD)/logs/check_floorplan_fault.log
 
-$(TILE_BUILD)/3_3_place.def: $(TILE_BUILD)/3_3_place.odb ;
-
 tile-early: $(TILE_BUILD)/3_3_place.def
 	signoff run signoff/eq_tile.toml -j $(THREADS) --early $< --out $(TILE_BUILD)/signoff_early
+
+# ================================================================
+# Equivalence of the final netlist with the RTL
+# ================================================================
+
+tile-equiv: $(TILE_BUILD)/6_final.v
+	@echo "eq_tile: equivalence"
+	@$(call equiv_run,eq_tile,$(TILE_RTL),$<,$(TILE_BUILD)/equiv,scan_out,scan_en,clk)
+
+# ================================================================
+# Sign-off and integration
+# ================================================================
+
+TILE_SIGNOFF_FILES = $(TILE_BUILD)/1_synth.v $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.gds
+
+tile-signoff: $(TILE_SIGNOFF_FILES)
+	signoff run signoff/eq_tile.toml -j $(THREADS) --out $(BUILD)/signoff_runs/eq_tile_full
+
+# Full-size flow through detailed routing with its rule and slack
+# check, and the final netlist proved against the RTL
+tile-ci: tile-results tile-equiv
+
+ci: tile-ci

@@ -33,14 +33,23 @@ set exchange_track_step 4
 # Taps every 25 um in a checkerboard, inside the kit's 30 um rule
 set tap_distance 25
 
+# The exchange registers stand in two columns beside their pins, this
+# far in from the core edge, which leaves room for the port and hold
+# buffers between them and the edge
+set exchange_edge_gap 2.160
+
 # ================================================================
 # Power grid
 # ================================================================
 
+# Most of the static drop lies in the M1 and M2 rails and in the via
+# stacks from M2 up to the straps, so the strap spacing sets it. VDD
+# and VSS straps 0.216 um wide every 1.344 um each hold the drop under
+# the tile's 0.5% share of the supply, where 5.376 um gave 2.4%.
 set rail_width   0.018
 set strap_layer  M5
-set strap_width  0.120
-set strap_pitch  5.376
+set strap_width  0.216
+set strap_pitch  1.344
 
 # ================================================================
 # Routing layers
@@ -70,6 +79,37 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers     {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
+# The left and right exchange groups each hang on a branch buffer,
+# and one pair buffer in the middle of the tile drives both branches
+set exchange_branch_buffer BUFx12f_ASAP7_75t_L
+set exchange_pair_buffer   BUFx12f_ASAP7_75t_L
+
 # Hold slack kept inside the tile for the few ps that flat timing of
-# both levels reads worse
-set hold_margin 6
+# both levels reads worse, and for the difference between the flow's
+# extraction and sign-off's
+set hold_margin 10
+
+# ================================================================
+# Corners
+# ================================================================
+
+# Setup is repaired at SS and hold at FF, in one run of the router
+set repair_corners {SS FF}
+
+# ================================================================
+# Routing and fill
+# ================================================================
+
+set router_seed 0
+
+# Each Vt flavour has its own implant layer, and a gap beside a cell
+# takes a filler of the same flavour
+set filler_cells {}
+foreach vt {R L SL} {
+    foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${base}_ASAP7_75t_$vt
+    }
+}
+
+# Physical cells that the netlist of the finished tile leaves out
+set physical_cells {TAPCELL_* DECAP* FILLER*}

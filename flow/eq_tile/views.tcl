@@ -6,19 +6,22 @@
 source flow/eq_tile/setup.tcl
 
 set corner $::env(CORNER)
+set stage $::env(STAGE)
 file mkdir [file join $::env(BUILD_DIR) views]
 
 if {$corner eq "LEF"} {
-    read_db [stage_file $::env(STAGE) odb]
+    read_db [stage_file $stage odb]
     write_abstract_lef [file join $::env(BUILD_DIR) views $design.lef]
     exit
 }
 
+# One corner a run, so that the view keeps its own clock-to-output.
 # The SDC is read without its port drivers, which the model would
 # otherwise add to every arc.
-open_stage $::env(STAGE) $corner
+open_stage $stage $corner
+set ::clock_tree_built 1
 set ::env(NO_PORT_DRIVERS) 1
 read_sdc $func_sdc
-estimate_parasitics -placement
+extract_routed_parasitics
 write_timing_model -library_name ${design}_$corner \
     [file join $::env(BUILD_DIR) views ${design}_$corner.lib]

@@ -39,3 +39,10 @@ DONT_USE_CELLS = DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx*_* DLLx*_* ICG*_*
 SYNTH_DONT_USE = $(filter-out ICG*_*,$(DONT_USE_CELLS)) SDF*_* HB*_*
 
 export PLATFORM_DIR TECH_LEF CELL_LEFS LIBS_SS LIBS_TT LIBS_FF DONT_USE_CELLS
+
+# ================================================================
+# Layout streaming
+# ================================================================
+
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS     = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

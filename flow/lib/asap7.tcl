@@ -12,6 +12,9 @@ set site_width    0.054
 set row_height    0.270
 set tap_master    TAPCELL_ASAP7_75t_R
 
+# Supply of the typical corner
+set supply_volts  0.70
+
 set dont_use_cells $::env(DONT_USE_CELLS)
 
 # Delay cells, held back until hold repair after the clock tree

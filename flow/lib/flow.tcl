@@ -33,6 +33,21 @@ proc read_corner_libraries {corner} {
     }
 }
 
+# Several corners in one run, for repairs that must hold at the
+# slow and the fast corner together
+proc read_corners {corners} {
+    if {[llength $corners] == 1} {
+        read_corner_libraries [lindex $corners 0]
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib $::env(LIBS_$corner) {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
 # Wire values of the kit for estimates before extraction, with the
 # level's own layer for clock nets
 proc set_wire_values {} {
@@ -42,11 +57,34 @@ proc set_wire_values {} {
     }
 }
 
-proc open_stage {stage {corner SS}} {
+proc open_stage {stage {corners SS}} {
     set_thread_count $::env(THREADS)
-    read_corner_libraries $corner
+    read_corners $corners
     read_db [stage_file $stage odb]
     set_wire_values
+}
+
+# Names of the LEF masters that match any of the patterns, also those
+# without a Liberty view, such as taps and fillers
+proc masters_matching {patterns} {
+    set names {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            foreach pattern $patterns {
+                if {[string match $pattern [$master getName]]} {
+                    lappend names [$master getName]
+                    break
+                }
+            }
+        }
+    }
+    return $names
+}
+
+# Parasitics of a routed stage by the kit's extraction rules
+proc extract_routed_parasitics {} {
+    set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_parasitics -for_timing
 }
 
 proc save_stage {stage} {
@@ -75,12 +113,14 @@ proc report_cell_counts {file_name} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set counts [dict create cells 0 flops 0 scan_flops 0 clock_gates 0 \
         slvt 0 lvt 0 rvt 0 buffers 0 taps 0 area 0.0]
+    set tap_area 0.0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         set name [$master getName]
         set type [$master getType]
         if {$type eq "CORE_WELLTAP"} {
             dict incr counts taps
+            set tap_area [expr {$tap_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
             continue
         }
         if {[$master isFiller] || ![string match CORE* $type]} {
@@ -109,6 +149,10 @@ proc report_cell_counts {file_name} {
     }
     set cells [dict get $counts cells]
     dict set counts slvt_pct [expr {$cells ? 100.0 * [dict get $counts slvt] / $cells : 0.0}]
+    set core [[ord::get_db_block] getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    dict set counts core_area $core_area
+    dict set counts utilization_pct [expr {100.0 * ([dict get $counts area] + $tap_area) / $core_area}]
     set channel [open $file_name w]
     dict for {key value} $counts {
         if {[string is double -strict $value] && ![string is integer -strict $value]} {
@@ -140,6 +184,26 @@ proc report_stage_timing {prefix} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators \
         > [report_file $prefix.electrical.rpt]
     return [list $wns $tns $hold]
+}
+
+# Setup and hold of every corner loaded, one line a corner,
+# with the worst paths of each
+proc report_corner_timing {prefix corners} {
+    set channel [open [report_file $prefix.txt] w]
+    puts $channel [format "%-8s %12s %12s %12s %12s" corner worst_setup setup_tns worst_hold hold_tns]
+    foreach corner $corners {
+        puts $channel [format "%-8s %9.1f ps %9.1f ps %9.1f ps %9.1f ps" $corner \
+            [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+            [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+        set name [string tolower $corner]
+        report_checks -path_delay max -corner $corner -group_path_count 10 \
+            -fields {fanout cap slew input_pins} -digits 1 > [report_file $prefix.$name.setup.rpt]
+        report_checks -path_delay min -corner $corner -group_path_count 10 \
+            -fields {fanout cap slew input_pins} -digits 1 > [report_file $prefix.$name.hold.rpt]
+    }
+    close $channel
+    report_check_types -max_slew -max_capacitance -max_fanout -violators \
+        > [report_file $prefix.electrical.rpt]
 }
 
 # Mean of the early and late arrival of the rising clock at a pin
