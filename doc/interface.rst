@@ -244,6 +244,15 @@ buffer to the word. ``rst_n`` clears the write buffer and the held high
 half. While a snapshot or warm restart runs, an access to any ``STORE``
 address ends with SLVERR and changes neither the store nor the buffers.
 
+3.4 Response Outputs
+--------------------
+
+``RDATA`` and ``RRESP`` change only at an ``aclk`` edge at which ``RVALID``
+rises, and ``BRESP`` only at one at which ``BVALID`` rises. Each therefore
+holds the last response while its ``VALID`` is low. An ``s_axi_aresetn``
+reset sets all three to 0 at the edge at which it clears ``RVALID`` and
+``BVALID`` (section 6.1).
+
 4. Deskew
 =========
 
@@ -372,9 +381,33 @@ sequences in ``clk`` cycles are given below.
    Sequence        Tile held             Per tile                TAPS = 3
    ==============  ====================  ======================  =============
    snapshot        ``12*TAPS + 12``      ``12*TAPS + 14``        800 in all
-   warm restart    ``21*TAPS + 21``      ``21*TAPS + 25``, or 4  1408 in all,
+   warm restart    ``24*TAPS + 12``      ``24*TAPS + 16``, or 4  1408 in all,
                                          when refused            none refused
    ==============  ====================  ======================  =============
+
+Each tile's steps fall on fixed cycles of its turn. Cycle 0 starts at the
+``clk`` edge that coincides with the ``aclk`` edge on which the slave takes
+the last transfer (``AW`` or ``W``) of the ``COMMAND`` write, when no other
+access waits or runs. The turn of tile ``t`` starts in cycle 5 plus the
+lengths of the turns before it. The cycles of the steps at the tile's
+ports, counted from the start of its turn, are given below.
+
+.. table:: Step timing at the tile ports
+
+   ============  =====================================  ==================  ==========
+   Sequence      Event at the tile's ports              Cycle of the turn   TAPS = 3
+   ============  =====================================  ==================  ==========
+   snapshot      ``tap_hold`` rises (first held cycle)  2                   2
+   snapshot      ``tap_addr`` is tap ``i``              ``7 + i``           7 to 42
+   snapshot      ``tap_addr`` is 48                     ``12*TAPS + 7``     43
+   snapshot      ``tap_addr`` is 49                     ``12*TAPS + 8``     44
+   snapshot      ``tap_hold`` low again                 ``12*TAPS + 14``    50
+   warm restart  ``tap_hold`` rises                     5                   5
+   warm restart  ``tap_we`` to address 48               ``24*TAPS + 14``    86
+   warm restart  ``tap_we`` to address 49               ``24*TAPS + 15``    87
+   warm restart  ``tap_restart``                        ``24*TAPS + 16``    88
+   warm restart  ``tap_hold`` low again                 ``24*TAPS + 17``    89
+   ============  =====================================  ==================  ==========
 
 6. Resets
 =========

@@ -113,21 +113,30 @@ def build_cases():
     frozen_qpsk = eq_model.adapt_value(0, 0, 3, 15, 15)
     frozen_qam16 = eq_model.adapt_value(1, 0, 3, 15, 15)
 
+    # Every carrier is late once while its latest marker lies less than 64
+    # cycles back, and early once, so a marker rule that ignores either
+    # condition moves that carrier's delay.
     cases.append(marker_case("deskew_edges",
                              eq_model.Settings(adapt=frozen_qpsk, train_len=64),
-                             650, 21,
+                             710, 21,
                              {100: [[0], [1], [62], [63], [64], [-1], [30], [70, 20]],
                               300: [[63], [62], [1], [0], [17], [45], [], [64]],
-                              500: [[63], [62], [1], [0], [17], [45], [30], [20]]}))
+                              340: [[5], [10], [], [], [], [0], [23], [15]],
+                              380: [[], [], [12], [25], [39], [], [], []],
+                              460: [[64], [70], [79], [65], [66], [67], [68], [69]],
+                              560: [[63], [62], [1], [0], [17], [45], [30], [20]]}))
 
     cases.append(marker_case("deskew_override",
                              eq_model.Settings(adapt=frozen_qam16, train_len=0,
                                                deskew_ovr=0xD6,
                                                deskew=(9, 0, 63, 9, 63, 9, 0, 5),
                                                ring=1),
-                             450, 22,
+                             650, 22,
                              {100: [[10], [40], [0], [63], [64], [33], [63], []],
-                              300: [[11], [2], [50], [0], [12], [33], [1], [9]]}))
+                              300: [[11], [2], [50], [0], [12], [33], [1], [9]],
+                              340: [[], [], [], [], [], [], [], []],
+                              420: [[64], [65], [66], [67], [68], [69], [70], [79]],
+                              500: [[3], [60], [20], [44], [7], [0], [63], [31]]}))
 
     # Steps of 1 and half the samples at full scale drive the taps, FIR sums,
     # soft outputs, phase and frequency into their limits.

@@ -56,6 +56,11 @@ module eq_axi_master (
   logic [1:0]  rresp_seen;
   logic [31:0] rdata_seen;
 
+  bit          payload_known;
+  logic [1:0]  bresp_last;
+  logic [1:0]  rresp_last;
+  logic [31:0] rdata_last;
+
   initial begin
     errors            = 0;
     write_open        = 0;
@@ -67,6 +72,10 @@ module eq_axi_master (
     bresp_seen        = '0;
     rresp_seen        = '0;
     rdata_seen        = '0;
+    payload_known     = 0;
+    bresp_last        = '0;
+    rresp_last        = '0;
+    rdata_last        = '0;
     awaddr            = '0;
     awprot            = '0;
     awvalid           = 0;
@@ -270,9 +279,13 @@ module eq_axi_master (
       end else if (awready || wready || arready || bvalid || rvalid) begin
         protocol_error($sformatf("ready or valid high during s_axi_aresetn (aw %b w %b ar %b b %b r %b)",
                                  awready, wready, arready, bvalid, rvalid));
+      end else if (bresp != 2'b00 || rresp != 2'b00 || rdata != '0) begin
+        protocol_error($sformatf("response outputs not cleared during s_axi_aresetn (b %0d r %0d data 0x%08h)",
+                                 bresp, rresp, rdata));
       end
-      bvalid_seen = 0;
-      rvalid_seen = 0;
+      bvalid_seen   = 0;
+      rvalid_seen   = 0;
+      payload_known = 0;
     end else if (reset_low_cycles >= RESET_GRACE) begin
       // write response
       if (bvalid && !write_open && !bvalid_seen)
@@ -300,6 +313,17 @@ module eq_axi_master (
       rresp_seen  = rresp;
       rdata_seen  = rdata;
       if (rvalid && rready) read_open = 0;
+
+      // payload held while VALID is low
+      if (payload_known && !bvalid && bresp != bresp_last)
+        protocol_error($sformatf("BRESP moved from %0d to %0d while BVALID was low", bresp_last, bresp));
+      if (payload_known && !rvalid && (rresp != rresp_last || rdata != rdata_last))
+        protocol_error($sformatf("RRESP or RDATA moved from %0d, 0x%08h to %0d, 0x%08h while RVALID was low",
+                                 rresp_last, rdata_last, rresp, rdata));
+      payload_known = 1;
+      bresp_last    = bresp;
+      rresp_last    = rresp;
+      rdata_last    = rdata;
     end
   end
 

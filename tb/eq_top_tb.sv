@@ -31,6 +31,17 @@ module eq_top_tb;
   localparam int REFUSED_TILE     = 5;
   localparam int TAP_TILES [4]    = '{0, 7, 8, 15};
 
+  // The cases are built for TAPS = 3
+  localparam int TAPS              = 3;
+  localparam int TAP_WORDS         = 3 * TAPS;
+
+  // Store sequences at the tile ports, in clk cycles from the command's write
+  localparam int FIRST_TURN        = 5;
+  localparam int SNAPSHOT_TURN     = 12 * TAPS + 14;
+  localparam int SNAPSHOT_HOLD     = 2;
+  localparam int RESTART_TURN      = 21 * TAPS + 25;
+  localparam int RESTART_FREQUENCY = RESTART_TURN - 1;
+
   localparam logic [11:0] ADDR_ID         = 12'h000;
   localparam logic [11:0] ADDR_COMMAND    = 12'h004;
   localparam logic [11:0] ADDR_STATUS     = 12'h008;
@@ -713,6 +724,30 @@ module eq_top_tb;
   always @(u_axi.write_accepted) write_accept_cycle = cycle;
   always @(u_axi.read_accepted) read_accept_cycle = cycle;
 
+  // Each aclk edge comes after its clk edge, so clk_edges already counts
+  // the clk edge on which a handshake is taken.
+  int clk_edges;
+  int aw_taken_edge;
+  int w_taken_edge;
+
+  initial begin
+    clk_edges     = 0;
+    aw_taken_edge = 0;
+    w_taken_edge  = 0;
+  end
+
+  always @(posedge clk) clk_edges++;
+
+  always @(posedge aclk) begin
+    if (s_axi_awvalid && s_axi_awready) aw_taken_edge = clk_edges;
+    if (s_axi_wvalid && s_axi_wready) w_taken_edge = clk_edges;
+  end
+
+  // clk edge of the last transfer of the latest write
+  function automatic int write_taken_edge();
+    return (aw_taken_edge > w_taken_edge) ? aw_taken_edge : w_taken_edge;
+  endfunction
+
   task automatic axi_write(input  logic [11:0] address,
                            input  logic [31:0] data,
                            input  logic [3:0]  strobe,
@@ -1269,6 +1304,69 @@ module eq_top_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Phase capture of a snapshot
+  // ----------------------------------------------------------------
+
+  function automatic logic [63:0] tap_pattern(input int tile, input int word);
+    logic [63:0] value;
+    for (int k = 0; k < 4; k++) value[16 * k +: 16] = 16'(2749 * tile + 613 * (4 * word + k) - 20000);
+    return value;
+  endfunction
+
+  // Tiles that wait in Acquire turn their phase by exactly rnd(f, 6) a
+  // cycle. The restart writes the phase while the frequency is still 0 from
+  // reset, then a multiple of 64, so the phase of every later cycle is known
+  // from the sequence timing and the snapshot must store the phase of each
+  // tile's first held cycle.
+  task automatic check_phase_capture();
+    int          steps   [TILES];
+    int          start   [TILES];
+    logic [63:0] written [TILES];
+    logic [63:0] word;
+    int          restart_edge;
+    int          snapshot_edge;
+    int          frequency_cycle;
+    int          held_cycle;
+    int          phase;
+    bit          idle;
+
+    for (int t = 0; t < TILES; t++) begin
+      steps[t]   = (t % 2 == 0) ? 3 + t : -3 - t;
+      start[t]   = (256 * t + 37) % 4096;
+      written[t] = {32'h0, 16'(64 * steps[t]), 4'h0, 12'(start[t])};
+      for (int w = 0; w < TAP_WORDS; w++) store_write_ok(16 * t + w, tap_pattern(t, w));
+      store_write_ok(16 * t + WORD_PHASE, written[t]);
+      store_write_ok(16 * t + WORD_COMPLETION, completion_word(t));
+    end
+
+    // restart from the reset state, then a snapshot
+    clk_cycles(16);
+    command(COMMAND_RESTART);
+    restart_edge = write_taken_edge();
+    clk_cycles(8);
+    wait_store_idle(idle);
+    expect_register(ADDR_REFUSED, 32'h0);
+    clk_cycles(16);
+    command(COMMAND_SNAPSHOT);
+    snapshot_edge = write_taken_edge();
+    clk_cycles(8);
+    wait_store_idle(idle);
+
+    for (int t = 0; t < TILES; t++) begin
+      frequency_cycle = restart_edge + FIRST_TURN + t * RESTART_TURN + RESTART_FREQUENCY;
+      held_cycle      = snapshot_edge + FIRST_TURN + t * SNAPSHOT_TURN + SNAPSHOT_HOLD;
+      phase           = ((start[t] + steps[t] * (held_cycle - frequency_cycle - 1)) % 4096 + 4096) % 4096;
+      store_read_ok(16 * t + WORD_PHASE, word);
+      if (word !== {written[t][63:12], 12'(phase)})
+        fail($sformatf("tile %0d: phase word 0x%016h, expected 0x%016h with the phase of the first held cycle",
+                       t, word, {written[t][63:12], 12'(phase)}));
+      for (int w = 0; w < TAP_WORDS; w++) expect_store(16 * t + w, tap_pattern(t, w));
+    end
+    $display("phase capture: restart at clk edge %0d, snapshot at %0d, 16 phase words checked",
+             restart_edge, snapshot_edge);
+  endtask
+
+  // ----------------------------------------------------------------
   // Run: snapshots and warm restart
   // ----------------------------------------------------------------
 
@@ -1358,6 +1456,10 @@ module eq_top_tb;
     int          phase_limit;
 
     load_case();
+    power_on_reset();
+    check_phase_capture();
+
+    // The case starts from reset taps, phase and frequency
     power_on_reset();
     program_case();
     store_write_ok(WORD_SPARE, 64'h5C5C_0000_1111_2222);
