@@ -94,8 +94,7 @@
   "flow": {
     "config": "flow/eq_top/eq_top.mk",
     "sdc": [
-      "constraints/eq_top_func.sdc",
-      "constraints/eq_top_shift.sdc"
+      "constraints/eq_top_func.sdc"
     ]
   },
   "goal": {

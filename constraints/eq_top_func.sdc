@@ -24,10 +24,16 @@ set_clock_uncertainty -setup 20 [get_clocks aclk]
 set_clock_uncertainty -hold 8 [get_clocks aclk]
 
 # The chip's divider delivers each aclk edge 0 to 100 ps after the
-# coincident clk edge at the pins, at every corner. Both ends of the
-# range are timed.
-set_clock_latency -source -early 0   [get_clocks aclk]
-set_clock_latency -source -late  100 [get_clocks aclk]
+# coincident clk edge at the pins, at every corner. aclk carries the
+# middle of that range as its source latency, and the paths between
+# the clocks carry the other 50 ps as uncertainty, so both ends of the
+# range are timed on them. A latency range on aclk itself would also
+# be charged twice on the AXI ports, whose budgets follow aclk.
+set_clock_latency -source 50 [get_clocks aclk]
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks aclk] -setup 70
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks aclk] -hold 58
+set_clock_uncertainty -from [get_clocks aclk] -to [get_clocks clk] -setup 70
+set_clock_uncertainty -from [get_clocks aclk] -to [get_clocks clk] -hold 58
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

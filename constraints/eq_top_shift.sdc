@@ -18,8 +18,11 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 create_clock -name aclk -period 10000 [get_ports aclk]
 set_clock_uncertainty -setup 20 [get_clocks aclk]
 set_clock_uncertainty -hold 8 [get_clocks aclk]
-set_clock_latency -source -early 0   [get_clocks aclk]
-set_clock_latency -source -late  100 [get_clocks aclk]
+set_clock_latency -source 50 [get_clocks aclk]
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks aclk] -setup 70
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks aclk] -hold 58
+set_clock_uncertainty -from [get_clocks aclk] -to [get_clocks clk] -setup 70
+set_clock_uncertainty -from [get_clocks aclk] -to [get_clocks clk] -hold 58
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

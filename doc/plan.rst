@@ -328,19 +328,23 @@ and H-tree run on M6 and M7 at double width and spacing. ``aclk`` is a twin
 of the trunk branch that serves the AXI corner.
 
 The insertion budget at SS is derived by segment from the floorplan's
-lengths and is corrected by the first clock tree.
+lengths. The routed macro's clock report (run ``top-4``) gives the measured
+column, the largest over every register.
 
 .. table:: Insertion budget at SS
 
-   ===========================  ========  ==========
-   Segment                      Length    Budget
-   ===========================  ========  ==========
-   Trunk, corner to centre      290 um    190 ps
-   H-tree to a tile clock pin   340 um    180 ps
-   Tile, pin to register        64 um     180 ps
-   Total                                  550 ps
-   Limit                                  650 ps
-   ===========================  ========  ==========
+   ===========================  ========  ==========  ==========
+   Segment                      Length    Budget      Measured
+   ===========================  ========  ==========  ==========
+   Trunk, corner to centre      275 um    190 ps      112 ps
+   H-tree to a tile clock pin   340 um    180 ps      187 ps
+   Tile, pin to register        60 um     180 ps      143 ps
+   Total                                  550 ps      442 ps
+   Limit                                  650 ps      650 ps
+   ===========================  ========  ==========  ==========
+
+The H-tree segment is 7 ps over its budget and the tile and trunk are well
+under theirs, so the total keeps 208 ps of margin.
 
 Skew is held to 120 ps over every register of the macro. The tile's left and
 right exchange groups stay within 10 ps of each other, and the clock pins of

@@ -6,3 +6,6 @@ tile-3,2026-12-20,eq_tile,GDS and sign-off,0.0,0.0,2.7,0,0,2557.8,uncommitted,ex
 tile-4,2026-12-20,eq_tile,detailed route,0.0,0.0,7.0,0,0,-,uncommitted,grid study of six new strap settings; 1.344 um pitch with 0.216 um straps gives 0.39% VDD 0.37% VSS at default activity
 tile-5,2026-12-20,eq_tile,whole sign-off,0.0,0.0,9.7,0,0,2577.0,uncommitted,SIGNOFF FAIL on rtl and mutants (read_slang sign extension of a cast bit) and record; 10.0 mW and 0.09% drop on the workload
 tile-6,2026-12-20,eq_tile,whole sign-off,0.0,0.0,9.7,0,0,2577.0,uncommitted,SIGNOFF PASS with --record after the casts of b24bfd3; same netlist and layout as tile-5; setup 9.6 ps SS
+top-2,2026-12-20,eq_top,clock trees,-14.1,-69.5,-94.7,-,-,4527.3,uncommitted,trunk and H-tree by hand and register trees balanced to the tiles' registers; insertion 469 ps SS; skew 38 ps; hold left for the routed macro
+top-3,2026-12-20,eq_top,GDS and views,-1.4,-1.4,9.7,0,0,5079.8,uncommitted,on an abstract of the routed tile with shapes as drawn; 41445 cells; exchange outputs miss at SS
+top-4,2026-12-20,eq_top,GDS and views,-14.6,-80.3,2.8,0,592,5143.6,uncommitted,on the tile's published views of 18:46 whose merged M5 shapes cover the pins; 39673 cells; exchange outputs miss at SS

@@ -6,6 +6,10 @@
 include = "signoff/eq_top.limits.toml"
 design  = "design.json"
 
+# Sixteen tiles by their views and some 40,000 cells of its own take the
+# tools longer than their default time-outs
+patience = 3
+
 # clk and aclk come from one source, aclk divided by two off the macro
 related_clocks = [["clk", "aclk"]]
 
@@ -30,11 +34,13 @@ sdc  = ["constraints/eq_top_shift.sdc"]
 # Macros
 # ================================================================
 
+# The tile's own whole run judges the tile; its report is found here
 [[macro]]
-name = "eq_tile"
-lef  = "build/eq_tile/views/eq_tile.lef"
-gds  = "build/eq_tile/6_final.gds"
-lib  = { slow = "build/eq_tile/views/eq_tile_SS.lib", typical = "build/eq_tile/views/eq_tile_TT.lib", fast = "build/eq_tile/views/eq_tile_FF.lib" }
+name   = "eq_tile"
+lef    = "build/eq_tile/views/eq_tile.lef"
+gds    = "build/eq_tile/views/eq_tile.gds"
+lib    = { slow = "build/eq_tile/views/eq_tile_SS.lib", typical = "build/eq_tile/views/eq_tile_TT.lib", fast = "build/eq_tile/views/eq_tile_FF.lib" }
+report = "build/signoff_runs/eq_tile_record/report.json"
 
 # The kit's models of both SRAMs have the wrong ports or OR their
 # writes, so the project's own stand in
@@ -45,6 +51,17 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 [[macro]]
 name  = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
+
+# ================================================================
+# Structure
+# ================================================================
+
+# The AXI4-Lite slave ignores the protection bits and the two low
+# address bits, as the register map states
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
+reason = "the register map ignores address bits 1 and 0 and the protection bits of both channels"
 
 # ================================================================
 # Scan
@@ -59,6 +76,25 @@ reason = "the layout flow swaps the top's flops for scan twins and stitches chai
 # ================================================================
 # Crossings
 # ================================================================
+
+# The test-mode bypass of the clk synchronizer is a mux after its
+# second stage, so rst_n reaches the first register of the reset
+# pipeline through it. test_mode = 0 closes that input in this mode.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_reset.root_q"]
+modes  = ["func"]
+reason = "only through the test-mode bypass mux behind the synchronizer, whose rst_n input test_mode = 0 closes in functional mode"
+
+# Scan data is timed in shift mode only. In functional mode scan_en = 0
+# holds every flop of the tiles on its D input.
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_tile_x*.scan_in"]
+modes  = ["func"]
+reason = "scan_in moves only in shift mode; with scan_en = 0 no flop of a tile captures it"
 
 [[crossing]]
 scheme = "reset"
@@ -81,6 +117,10 @@ reason = "test_mode takes both resets past their synchronizers, and the tester d
 # 20 um in y, three points along the strap under each 16 um pad
 [power]
 mode = "func"
+
+# Each tile counts at the power of the workload in its own whole run
+# (10.03 mW), which sign-off does not take from that run unasked
+macro_mw.eq_tile = 10.03
 sources.VDD = [
     ["M9", 15.556, 9.0], ["M9", 15.556, 15.0], ["M9", 15.556, 21.0],
     ["M9", 55.556, 9.0], ["M9", 55.556, 15.0], ["M9", 55.556, 21.0],

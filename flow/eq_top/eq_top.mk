@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------
 # eq_top.mk
-# Macro flow from synthesis to placement and clock trees
+# Macro flow from synthesis to GDS, views and sign-off
 # ----------------------------------------------------------------
 
 TOP_BUILD = $(BUILD)/eq_top
@@ -17,6 +17,10 @@ TOP_SHIFT_SDC = constraints/eq_top_shift.sdc
 TOP_SETUP     = flow/eq_top/setup.tcl flow/eq_top/top.tcl flow/lib/flow.tcl flow/lib/scan.tcl \
                 flow/lib/asap7.tcl flow/lib/asap7.mk $(wildcard $(FLOW_HOOKS)/*.tcl)
 TOP_WORDS     = $(PNR_VERSION) threads=$(THREADS)
+TOP_CORNERS   = ss tt ff
+TOP_MODES     = func shift
+
+top_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 
 # ================================================================
 # Macro views
@@ -26,6 +30,7 @@ TOP_WORDS     = $(PNR_VERSION) threads=$(THREADS)
 # which serve every corner under the SDC's derate.
 TOP_TILE_VIEWS ?= $(TILE_BUILD)/views
 TOP_TILE_LEF    = $(TOP_TILE_VIEWS)/eq_tile.lef
+TOP_TILE_GDS    = $(TOP_TILE_VIEWS)/eq_tile.gds
 top_tile_lib    = $(TOP_TILE_VIEWS)/eq_tile_$(1).lib
 
 TOP_SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
@@ -35,6 +40,10 @@ TOP_MACRO_LEFS = $(TOP_TILE_LEF) $(TOP_SRAM_LEFS)
 top_macro_libs = $(call top_tile_lib,$(1)) $(TOP_SRAM_LIBS)
 
 TOP_VIEWS = $(TOP_MACRO_LEFS) $(foreach corner,SS TT FF,$(call top_macro_libs,$(corner)))
+
+# Layer map and cell layouts for the GDS
+TOP_LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt
+TOP_CELL_GDS  = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Every step of the macro sees the kit's cells and the macros' views.
 # $(call top_run,SCRIPT,LOG,ENVIRONMENT)
@@ -46,12 +55,25 @@ top_run = @echo "eq_top: $(2)"; mkdir -p $(TOP_BUILD)/logs; \
           $(3) $(call pnr_run,$(1),$(TOP_BUILD)/logs/$(2).log) \
           || { tail -20 $(TOP_BUILD)/logs/$(2).log; exit 1; }
 
+# $(call top_stage,STAGE,INPUT,SCRIPT,LOG)
+# A layout stage with a stamp of its input database, script, settings,
+# constraints and the macros' views
+define top_stage
+$(TOP_BUILD)/stamps/$(1): $(TOP_BUILD)/$(2).odb FORCE
+	$$(call stamp,$$< $(3) $$(TOP_SETUP) $$(TOP_FUNC_SDC) $$(TOP_VIEWS),$$(TOP_WORDS))
+
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/stamps/$(1)
+	$$(call top_run,$(3),$(4))
+
+$(TOP_BUILD)/$(1).def: $(TOP_BUILD)/$(1).odb ;
+endef
+
 .PHONY: top top-synth top-floorplan top-pdn top-scan top-place top-report top-picture top-early \
-        top-clock
+        top-clock top-route top-results top-gds top-views top-flat top-signoff top-ci
 
 all: top
 
-top: top-report top-picture
+top: top-report top-clock top-picture
 
 # ================================================================
 # Synthesis
@@ -104,11 +126,7 @@ $(TOP_BUILD)/2_3_scan.odb: $(TOP_BUILD)/stamps/scan
 
 top-place: $(TOP_BUILD)/3_3_place.odb
 
-$(TOP_BUILD)/stamps/place: $(TOP_BUILD)/2_3_scan.odb FORCE
-	$(call stamp,$< flow/eq_top/place.tcl $(TOP_SETUP) $(TOP_FUNC_SDC) $(TOP_VIEWS),$(TOP_WORDS))
-
-$(TOP_BUILD)/3_3_place.odb: $(TOP_BUILD)/stamps/place
-	$(call top_run,flow/eq_top/place.tcl,3_place)
+$(eval $(call top_stage,3_3_place,2_3_scan,flow/eq_top/place.tcl,3_place))
 
 TOP_PLACED_REPORTS = $(TOP_BUILD)/reports/3_place_func_ss.txt $(TOP_BUILD)/reports/3_place_shift_ss.txt
 top-report: $(TOP_PLACED_REPORTS)
@@ -120,34 +138,158 @@ $(TOP_BUILD)/reports/3_place_%_ss.txt: $(TOP_BUILD)/stamps/report
 	$(call top_run,flow/eq_top/report.tcl,3_place_$*_report,MODE=$* STAGE=3_3_place CLOCK_TREE=0 REPORT=3_place_$*_ss)
 
 # ================================================================
-# Clock trees, a first version
+# Clock trunk, H-tree and register trees
 # ================================================================
 
-top-clock: $(TOP_BUILD)/reports/4_cts_func_ss.txt $(TOP_BUILD)/reports/4_cts_shift_ss.txt
+$(eval $(call top_stage,4_1_cts,3_3_place,flow/eq_top/clock.tcl,4_1_cts))
+$(eval $(call top_stage,4_2_cts_repair,4_1_cts,flow/eq_top/clock_repair.tcl,4_2_cts_repair))
 
-$(TOP_BUILD)/stamps/clock: $(TOP_BUILD)/3_3_place.odb FORCE
-	$(call stamp,$< flow/eq_top/clock.tcl $(TOP_SETUP) $(TOP_FUNC_SDC) $(TOP_VIEWS),$(TOP_WORDS))
-
-$(TOP_BUILD)/4_2_cts_repair.odb: $(TOP_BUILD)/stamps/clock
-	$(call top_run,flow/eq_top/clock.tcl,4_cts)
+TOP_CTS_CLOCK = $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/4_cts_clock_$(corner).txt)
+top-clock: $(TOP_BUILD)/reports/4_cts_func_ss.txt $(TOP_BUILD)/reports/4_cts_shift_ss.txt \
+           $(TOP_BUILD)/reports/4_cts_clock_latency.txt
 
 $(TOP_BUILD)/stamps/clock_report: $(TOP_BUILD)/4_2_cts_repair.odb FORCE
-	$(call stamp,$< flow/eq_top/report.tcl $(TOP_SETUP) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_VIEWS),$(TOP_WORDS))
+	$(call stamp,$< flow/eq_top/report.tcl flow/eq_top/clock_report.tcl $(TOP_SETUP) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_VIEWS),$(TOP_WORDS))
 
 $(TOP_BUILD)/reports/4_cts_%_ss.txt: $(TOP_BUILD)/stamps/clock_report
 	$(call top_run,flow/eq_top/report.tcl,4_cts_$*_report,MODE=$* STAGE=4_2_cts_repair CLOCK_TREE=1 REPORT=4_cts_$*_ss)
 
+$(TOP_BUILD)/reports/4_cts_clock_%.txt: $(TOP_BUILD)/stamps/clock_report
+	$(call top_run,flow/eq_top/clock_report.tcl,4_cts_clock_$*,CORNER=$(call top_upper,$*) STAGE=4_2_cts_repair ROUTED=0 PREFIX=4_cts)
+
+$(TOP_BUILD)/reports/4_cts_clock_latency.txt: $(TOP_CTS_CLOCK)
+	$(call top_run,flow/eq_top/clock_report.tcl,4_cts_clock_latency,CORNER=ALL PREFIX=4_cts)
+
 # ================================================================
-# Picture and early sign-off
+# Routing, fill, ECO and the finished macro
 # ================================================================
 
-top-picture: $(TOP_BUILD)/eq_top_placed.png
+top-route: top-results
 
-$(TOP_BUILD)/eq_top_placed.png: $(TOP_BUILD)/3_3_place.odb flow/eq_top/picture.tcl
-	@echo "eq_top: picture"; QT_QPA_PLATFORM=offscreen DEF=$(TOP_BUILD)/3_3_place.def PICTURE=$@ \
+$(eval $(call top_stage,5_1_grt,4_2_cts_repair,flow/eq_top/global_route.tcl,5_1_grt))
+$(eval $(call top_stage,5_2_route,5_1_grt,flow/eq_top/route.tcl,5_2_route))
+$(eval $(call top_stage,5_3_fill,5_2_route,flow/eq_top/fill.tcl,5_3_fill))
+$(eval $(call top_stage,6_1_eco,5_3_fill,flow/eq_top/eco.tcl,6_1_eco))
+$(eval $(call top_stage,6_final,6_1_eco,flow/eq_top/final.tcl,6_final))
+
+$(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(TOP_BUILD)/reports/6_final_drc.txt \
+    $(TOP_BUILD)/reports/6_final_cells.txt: $(TOP_BUILD)/6_final.odb ;
+
+TOP_FINAL_TIMING = $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),\
+                       $(TOP_BUILD)/reports/6_final_timing_$(mode)_$(corner).txt))
+TOP_FINAL_CLOCK  = $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/6_final_clock_$(corner).txt)
+
+$(TOP_BUILD)/stamps/final_report: $(TOP_BUILD)/6_final.odb FORCE
+	$(call stamp,$< flow/eq_top/report.tcl flow/eq_top/clock_report.tcl $(TOP_SETUP) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_VIEWS),$(TOP_WORDS))
+
+$(TOP_BUILD)/reports/6_final_timing_%.txt: $(TOP_BUILD)/stamps/final_report
+	$(call top_run,flow/eq_top/report.tcl,6_final_timing_$*,\
+	    MODE=$(word 1,$(subst _, ,$*)) CORNER=$(call top_upper,$(word 2,$(subst _, ,$*))) \
+	    STAGE=6_final CLOCK_TREE=1 ROUTED=1 REPORT=6_final_timing_$*)
+
+$(TOP_BUILD)/reports/6_final_clock_%.txt: $(TOP_BUILD)/stamps/final_report
+	$(call top_run,flow/eq_top/clock_report.tcl,6_final_clock_$*,CORNER=$(call top_upper,$*) STAGE=6_final ROUTED=1 PREFIX=6_final)
+
+$(TOP_BUILD)/reports/6_final_clock_latency.txt: $(TOP_FINAL_CLOCK)
+	$(call top_run,flow/eq_top/clock_report.tcl,6_final_clock_latency,CORNER=ALL PREFIX=6_final)
+
+# Router violations and negative slack fail unless signoff/pending
+# lists them
+top-results: $(TOP_FINAL_TIMING) $(TOP_BUILD)/reports/6_final_clock_latency.txt $(TOP_BUILD)/reports/6_final_drc.txt
+	@python3 flow/lib/check_results.py --design eq_top --pending signoff/pending \
+	    --drc $(TOP_BUILD)/reports/6_final_drc.txt $(TOP_FINAL_TIMING)
+
+# ================================================================
+# GDS and views for the chip
+# ================================================================
+
+top-gds: $(TOP_BUILD)/6_final.gds
+
+# The SRAMs have no layout in the kit and stay black boxes
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_TILE_GDS) flow/eq_top/stream_gds.py
+	@echo "eq_top: 6_final.gds"
+	@klayout -zz -r flow/eq_top/stream_gds.py -rd def_file=$< -rd gds_file=$(@:.gds=.new.gds) \
+	    -rd tech_file=$(TOP_LAYER_MAP) -rd lef_files="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" \
+	    -rd layouts="$(TOP_CELL_GDS) $(TOP_TILE_GDS)" -rd black_boxes="fakeram_* fakeregfile_*" \
+	    > $(TOP_BUILD)/logs/6_final_gds.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/logs/6_final_gds.log; exit 1; }
+	@mv $(@:.gds=.new.gds) $@
+
+TOP_VIEW_FILES = $(TOP_BUILD)/views/eq_top.lef $(foreach corner,SS TT FF,$(TOP_BUILD)/views/eq_top_$(corner).lib)
+top-views: $(TOP_VIEW_FILES)
+
+$(TOP_BUILD)/stamps/views: $(TOP_BUILD)/6_final.odb FORCE
+	$(call stamp,$< flow/eq_top/views.tcl $(TOP_SETUP) $(TOP_FUNC_SDC) $(TOP_VIEWS),$(TOP_WORDS))
+
+$(TOP_BUILD)/views/eq_top.lef: $(TOP_BUILD)/stamps/views
+	$(call top_run,flow/eq_top/views.tcl,views_lef,CORNER=LEF STAGE=6_final)
+
+# One session a corner, so that each view keeps its own clock-to-output
+$(TOP_BUILD)/views/eq_top_%.lib: $(TOP_BUILD)/stamps/views
+	$(call top_run,flow/eq_top/views.tcl,views_$*,CORNER=$* STAGE=6_final)
+
+# ================================================================
+# Flat timing across both levels
+# ================================================================
+
+# The tiles' routed netlist and parasitics from the tile's flow
+TOP_TILE_NETLIST ?= $(TILE_BUILD)/6_final.v
+TOP_TILE_SPEF    ?= $(TILE_BUILD)/6_final.spef
+
+TOP_FLAT_CASES = $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(mode)_$(corner))) pair_ss pair_ff
+top-flat: $(TOP_BUILD)/reports/flat_summary.txt
+
+$(TOP_BUILD)/stamps/flat: $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef FORCE
+	$(call stamp,$(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(TOP_TILE_NETLIST) $(TOP_TILE_SPEF) \
+	    flow/eq_top/flat.tcl $(TOP_SETUP) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(TOP_WORDS))
+
+$(TOP_BUILD)/reports/flat_%.txt: $(TOP_BUILD)/stamps/flat
+	$(call top_run,flow/eq_top/flat.tcl,flat_$*,FLAT_CASE=$(word 1,$(subst _, ,$*)) \
+	    CORNER=$(call top_upper,$(word 2,$(subst _, ,$*))) TILE_NETLIST=$(TOP_TILE_NETLIST) TILE_SPEF=$(TOP_TILE_SPEF))
+
+$(TOP_BUILD)/reports/flat_summary.txt: $(foreach case,$(TOP_FLAT_CASES),$(TOP_BUILD)/reports/flat_$(case).txt)
+	$(call top_run,flow/eq_top/flat.tcl,flat_summary,FLAT_CASE=summary CORNER=SS)
+
+# ================================================================
+# Pictures
+# ================================================================
+
+top-picture: $(TOP_BUILD)/eq_top_routed.png
+
+$(TOP_BUILD)/eq_top_placed.png: $(TOP_BUILD)/3_3_place.def flow/eq_top/picture.tcl
+	@echo "eq_top: placed picture"; QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=$@ ROUTED=0 \
 	    CELL_LEFS='$(CELL_LEFS) $(TOP_MACRO_LEFS)' \
-	    openroad -no_init -no_splash -exit flow/eq_top/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1 \
-	    || { tail -20 $(TOP_BUILD)/logs/picture.log; exit 1; }
+	    openroad -no_init -no_splash -exit flow/eq_top/picture.tcl > $(TOP_BUILD)/logs/picture_placed.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/logs/picture_placed.log; exit 1; }
 
-top-early: $(TOP_BUILD)/3_3_place.odb
+$(TOP_BUILD)/eq_top_routed.png: $(TOP_BUILD)/6_final.def flow/eq_top/picture.tcl
+	@echo "eq_top: routed picture"; QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=$@ ROUTED=1 \
+	    CELL_LEFS='$(CELL_LEFS) $(TOP_MACRO_LEFS)' \
+	    openroad -no_init -no_splash -exit flow/eq_top/picture.tcl > $(TOP_BUILD)/logs/picture_routed.log 2>&1 \
+	    || { tail -20 $(TOP_BUILD)/logs/picture_routed.log; exit 1; }
+
+# ================================================================
+# Sign-off
+# ================================================================
+
+top-early: $(TOP_BUILD)/3_3_place.def
 	signoff run signoff/eq_top.toml --early $(TOP_BUILD)/3_3_place.def --out $(TOP_BUILD)/signoff_early
+
+# A whole run takes tens of GB, so only one runs on the machine at a
+# time. TOP_SIGNOFF_ONLY limits it to some groups, TOP_SIGNOFF_RUN
+# names its folder, and TOP_SIGNOFF_RECORD=1 renews the run's row in
+# runs/signoff.csv.
+TOP_SIGNOFF_RUN    ?= eq_top_full
+TOP_SIGNOFF_ONLY   ?=
+TOP_SIGNOFF_RECORD ?=
+top-signoff: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.def $(TOP_BUILD)/1_synth.v
+	signoff run signoff/eq_top.toml -j $(THREADS) $(if $(TOP_SIGNOFF_ONLY),--only $(TOP_SIGNOFF_ONLY)) \
+	    $(if $(TOP_SIGNOFF_RECORD),--record) --out $(BUILD)/signoff_runs/$(TOP_SIGNOFF_RUN)
+
+# ================================================================
+# Integration
+# ================================================================
+
+# The macro at full size through detailed routing, its results held
+# to signoff/pending, and the early sign-off of the placed macro
+top-ci: top-results top-early

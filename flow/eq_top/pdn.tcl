@@ -51,19 +51,20 @@ add_pdn_connect -grid core -layers $mesh_layers -cut_pitch $cut_pitch_m8_m9
 # ================================================================
 
 # The tiles' supply pins are their M5 straps, which the M6 straps
-# cross
-define_pdn_grid -name tiles -macro -cells {eq_tile} -voltage_domains CORE
+# cross. The halo stops the core's M5 straps short of each tile, where
+# they would reach in to an M6 strap beside the tile's own wires.
+define_pdn_grid -name tiles -macro -cells {eq_tile} -voltage_domains CORE -halo $tile_grid_halo
 add_pdn_connect -grid tiles -layers [list M5 $tile_strap_layer]
 
 # ================================================================
 # SRAMs
 # ================================================================
 
-# The SRAMs' supply pins run along them on M4. Narrow M5 straps
-# cross them and meet the M6 straps.
+# The SRAMs' supply pins run along them on M4. M5 straps of the
+# core's width and pitch cross them and meet the M6 straps.
 define_pdn_grid -name srams -macro -cells {fakeregfile_64x64 fakeram_256x64} \
     -voltage_domains CORE -grid_over_pg_pins
-add_pdn_stripe -grid srams -layer M5 -width $cell_strap_width -pitch 2.160 -offset 0.540 \
+add_pdn_stripe -grid srams -layer M5 -width $cell_strap_width -pitch $cell_strap_pitch -offset 0.540 \
     -snap_to_grid
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers [list M5 $tile_strap_layer]

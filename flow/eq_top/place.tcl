@@ -13,6 +13,11 @@ set_dont_use [get_lib_cells [concat $dont_use_cells $delay_cells]]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 run_hook place
 
+# The exchange ports join the outer tiles' own buffered pins a few
+# microns away across the edge half channel, which has no rows, so
+# they get no port buffers, also none from timing-driven placement.
+top_keep_exchange_nets {xl_* xr_*}
+
 # ================================================================
 # First placement
 # ================================================================
@@ -44,13 +49,6 @@ save_stage 3_2_stitch
 # ================================================================
 # Repair and legal placement
 # ================================================================
-
-# The exchange ports join the outer tiles' own buffered pins a few
-# microns away across the edge half channel, which has no rows, so
-# they get no port buffers.
-foreach port [get_ports {xl_* xr_*}] {
-    set_dont_touch [get_nets -of_objects $port]
-}
 
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer

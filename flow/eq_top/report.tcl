@@ -1,13 +1,16 @@
 # ----------------------------------------------------------------
 # report.tcl
-# Timing of a saved macro stage in one mode
+# Timing of a saved macro stage in one mode and corner
 # ----------------------------------------------------------------
 
 source flow/eq_top/setup.tcl
 
 set mode $::env(MODE)
-open_stage $::env(STAGE)
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+open_stage $::env(STAGE) $corner
 set ::clock_tree_built $::env(CLOCK_TREE)
+set wires [expr {[info exists ::env(ROUTED)] && $::env(ROUTED) ? "routed" : "placement"}]
+top_wires $wires
 read_sdc [set ${mode}_sdc]
-estimate_parasitics -placement
+top_wires $wires
 report_stage_timing $::env(REPORT)

@@ -62,9 +62,11 @@ set tap_distance       25
 # ================================================================
 
 set rail_width         0.018
+# M5 straps of each net every 28 tracks, as in the tile: the M1 and
+# M2 rails between straps 10.8 um apart dropped 4% in the bottom strip
 set cell_strap_layer   M5
-set cell_strap_width   0.120
-set cell_strap_pitch   10.800
+set cell_strap_width   0.216
+set cell_strap_pitch   1.344
 
 set tile_strap_layer   M6
 set tile_strap_width   0.288
@@ -78,6 +80,9 @@ set mesh_layers        {M8 M9}
 set mesh_width         1.600
 set mesh_pitch         20.000
 
+# Core straps stop this far from the tiles
+set tile_grid_halo     0.540
+
 # Cut pitches that keep pdngen's via arrays inside the deck's
 # spacing above M6
 set cut_pitch_m6_m7    0.078
@@ -88,7 +93,7 @@ set cut_pitch_m8_m9    0.114
 # ================================================================
 
 set signal_layers M2-M7
-set clock_layers  M4-M7
+set clock_layers  M6-M7
 set top_layer     M7
 
 # The trunk and H-tree run on M6 and M7, so clock wires are estimated
@@ -107,13 +112,89 @@ set port_buffer   BUFx4_ASAP7_75t_R
 # ================================================================
 
 # LVT clock cells, as the insertion budget assumes
+set trunk_buffer      BUFx16f_ASAP7_75t_L
+set node_buffer       BUFx16f_ASAP7_75t_L
+set leaf_buffer       BUFx12f_ASAP7_75t_L
+set tap_buffer        BUFx12f_ASAP7_75t_L
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers     {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_max_skew    40
 
-# Hold slack kept in hand at the slow corner, for the fast one that
-# this stage does not load
-set hold_margin 6
+# Longest trunk wire between two buffers
+set trunk_segment     130.0
+
+# Rows between the clk trunk and its aclk twin in the bottom channel
+set twin_rows         6
+
+# Control logic at the left end, which the end of the trunk clocks
+set control_modules {^(u_access|u_shadow|u_store|u_counters|u_reset)\.}
+
+# Register trees are delayed to the tiles' inside latency in steps of
+# one small buffer, taken from the Liberty view at this clock slew
+set balance_buffer    BUFx4f_ASAP7_75t_L
+set balance_step      16
+set balance_limit     16
+set tile_pin_slew     20
+
+# The trunk and H-tree run on M6 and M7 as clock nets that reach no
+# register, at the layers' own width and spacing. The kit allows M6
+# and M7 wires of 32 or 160 nm only and its deck forbids even multiples
+# of 32 nm, so double width cannot be drawn, and sign-off's extraction
+# reads no wire on nets under a non-default rule of double spacing.
+
+# Limits that the clock report holds the trees to
+set insertion_limit   650
+set skew_limit        120
+set mirror_limit      15
+set edge_limit        30
+
+# ================================================================
+# Corners
+# ================================================================
+
+# Setup is repaired at SS and hold at FF, in one session
+set repair_corners {SS FF}
+set report_corners {SS TT FF}
+
+# Setup slack kept in hand for sign-off's own extraction
+set setup_margin 5
+
+# Hold slack kept in hand for the few ps that flat timing with the
+# tiles' netlists reads worse than their views
+set hold_margin 10
+
+# Buffers that mend hold between the exchange input pins and the
+# tiles, at most this many on one net
+set exchange_hold_buffer BUFx2_ASAP7_75t_R
+set exchange_hold_limit  4
+
+# ================================================================
+# Routing and fill
+# ================================================================
+
+# Share of each layer's tracks that global routing keeps back for
+# the detailed router
+set layer_adjustment 0.25
+
+set router_seed 0
+
+# Fill of each Vt, since a gap takes the implant of its neighbours
+set filler_cells {}
+foreach vt {R L SL} {
+    foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${base}_ASAP7_75t_$vt
+    }
+}
+
+# Physical cells that the netlist of the finished macro leaves out
+set physical_cells {TAPCELL_* DECAP* FILLER*}
+
+# ================================================================
+# Views
+# ================================================================
+
+# The abstract keeps each shape as drawn. Grown shapes would merge
+# into blocks that cover the pins on the macro's edges.
+set abstract_bloat 0
 
 # ================================================================
 # Scan

@@ -265,6 +265,103 @@ proc top_nearest_leaf_net {root inst} {
 }
 
 # ================================================================
+# Modes
+# ================================================================
+
+# Wires of a stage for timing. The constraints are read between two
+# of these calls: the reference pins of the port budgets are chosen
+# on the wires, and the port loads join the wires after them.
+proc top_wires {kind} {
+    switch $kind {
+        placement { estimate_parasitics -placement }
+        global    { estimate_parasitics -global_routing }
+        routed    { extract_routed_parasitics }
+    }
+}
+
+# Both modes in one session, so that repairs see the hold of scan
+# shift too. The corners of the session time the functional mode,
+# and scenes of the same corners time the shift mode.
+proc top_read_modes {corners} {
+    set ::clock_tree_built 1
+    read_sdc -mode func $::func_sdc
+    read_sdc -mode shift $::shift_sdc
+    foreach corner $corners {
+        define_scene shift_$corner -mode shift -liberty $::env(LIBS_$corner)
+    }
+}
+
+# Setup and hold of every scene in the session, one line a scene,
+# with the worst paths of each
+proc top_report_scenes {prefix} {
+    set channel [open [report_file $prefix.txt] w]
+    puts $channel [format "%-10s %12s %12s %12s %12s" scene worst_setup setup_tns worst_hold hold_tns]
+    foreach scene [sta::scenes] {
+        set name [$scene name]
+        puts $channel [format "%-10s %9.1f ps %9.1f ps %9.1f ps %9.1f ps" $name \
+            [worst_slack -max -scene $name] [total_negative_slack -max -scene $name] \
+            [worst_slack -min -scene $name] [total_negative_slack -min -scene $name]]
+        set file_name [string tolower $name]
+        report_checks -path_delay max -scene $name -group_path_count 10 \
+            -fields {fanout cap slew input_pins} -digits 1 > [report_file $prefix.$file_name.setup.rpt]
+        report_checks -path_delay min -scene $name -group_path_count 10 \
+            -fields {fanout cap slew input_pins} -digits 1 > [report_file $prefix.$file_name.hold.rpt]
+    }
+    close $channel
+    report_check_types -max_slew -max_capacitance -max_fanout -violators \
+        > [report_file $prefix.electrical.rpt]
+}
+
+# ================================================================
+# Exchange ports
+# ================================================================
+
+# Steps that buffer nets leave the first exchange port nets alone
+# and may buffer the others
+proc top_keep_exchange_nets {kept {free {}}} {
+    foreach port [get_ports $kept] {
+        set_dont_touch [get_nets -of_objects $port]
+    }
+    if {[llength $free]} {
+        foreach port [get_ports $free] {
+            unset_dont_touch [get_nets -of_objects $port]
+        }
+    }
+}
+
+# The repair leaves hold misses on nets from an input port straight
+# to a tile pin. Small buffers go in front of the tile pin, one at a
+# time, until hold has its margin or setup would lose its own.
+proc top_mend_exchange_hold {patterns margin cell limit} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach port [get_ports $patterns] {
+        set tile_pin {}
+        foreach iterm [[$block findNet [get_full_name [get_nets -of_objects $port]]] getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set tile_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                lassign [top_pin_centre [$iterm getInst] [[$iterm getMTerm] getName]] x y
+            }
+        }
+        if {$tile_pin eq {}} {
+            continue
+        }
+        for {set step 0} {$step < $limit} {incr step} {
+            set hold [get_property [lindex [find_timing_paths -through $port -path_delay min] 0] slack]
+            set setup [get_property [lindex [find_timing_paths -through $port -path_delay max] 0] slack]
+            if {$hold >= $margin || $setup < 2 * $margin} {
+                break
+            }
+            insert_buffer -buffer_cell $cell -load_pins [get_pins $tile_pin] -location [list $x $y] \
+                -buffer_name exchange_hold -net_name exchange_hold_wire
+            incr added
+        }
+    }
+    puts "exchange hold: $added buffers before tile pins"
+    return $added
+}
+
+# ================================================================
 # Scan
 # ================================================================
 
@@ -454,4 +551,329 @@ proc top_check_tile_chains {file_name columns chains_per_tile} {
     puts $channel "faults $faults"
     close $channel
     return $faults
+}
+
+# ================================================================
+# Clock trunk and H-tree
+# ================================================================
+
+# The row that holds a point in microns
+proc top_row_at {x y} {
+    set dbu [top_dbu]
+    set goal_x [expr {round($x * $dbu)}]
+    set goal_y [expr {round($y * $dbu)}]
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] <= $goal_y && $goal_y < [$box yMax] && [$box xMin] <= $goal_x && $goal_x < [$box xMax]} {
+            return $row
+        }
+    }
+    error "no row at ($x, $y) um"
+}
+
+# Middle height of the highest row that lies wholly between two
+# heights, in microns
+proc top_highest_row {y_low y_high} {
+    set dbu [top_dbu]
+    set best {}
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $y_low * $dbu && [$box yMax] <= $y_high * $dbu} {
+            set middle [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            if {$best eq {} || $middle > $best} {
+                set best $middle
+            }
+        }
+    }
+    if {$best eq {}} {
+        error "no row between $y_low and $y_high um"
+    }
+    return $best
+}
+
+# Places a clock buffer centred on x in the row that holds y, on the
+# row's sites. The legalizer may still move it a few sites off a tap.
+proc top_clock_cell {master_name name x y} {
+    set master [[ord::get_db] findMaster $master_name]
+    set row [top_row_at $x $y]
+    set dbu [top_dbu]
+    set site [[$row getSite] getWidth]
+    lassign [$row getOrigin] row_x row_y
+    set left [expr {round($x * $dbu - [$master getWidth] / 2.0)}]
+    set left [expr {$row_x + round(double($left - $row_x) / $site) * $site}]
+    set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $left $row_y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc top_clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# Joins a buffer between an input net and a new output net, named
+# after the buffer with _out, since a netlist reader refuses a cell and
+# a net of one name
+proc top_clock_stage {master_name name x y input_net} {
+    set inst [top_clock_cell $master_name $name $x $y]
+    set output_net [top_clock_net ${name}_out]
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm Y] connect $output_net
+    return $output_net
+}
+
+# Centre of a port's pin in microns
+proc top_port_centre {port_name} {
+    set box [[[ord::get_db_block] findBTerm $port_name] getBBox]
+    set dbu [top_dbu]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# One node of the H-tree at the middle of its columns' clock pins,
+# and the nodes below it. Returns the node net of each column.
+proc top_htree {columns pin_x y input_net master_name} {
+    set first [lindex $columns 0]
+    set last [lindex $columns end]
+    set middle [expr {([dict get $pin_x $first] + [dict get $pin_x $last]) / 2}]
+    set net [top_clock_stage $master_name clock_htree_${first}_$last $middle $y $input_net]
+    if {[llength $columns] == 1} {
+        return [dict create $first $net]
+    }
+    set half [expr {[llength $columns] / 2}]
+    return [dict merge \
+        [top_htree [lrange $columns 0 [expr {$half - 1}]] $pin_x $y $net $master_name] \
+        [top_htree [lrange $columns $half end] $pin_x $y $net $master_name]]
+}
+
+# Moves one pin of each instance to another net
+proc top_move_pins {insts pin_name net} {
+    foreach inst $insts {
+        set iterm [$inst findITerm $pin_name]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# Registers on the clock net of a port, the SRAMs and tiles left out
+proc top_port_registers {port_name} {
+    set found {}
+    foreach iterm [[[[ord::get_db_block] findBTerm $port_name] getNet] getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] && ![$master isBlock]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Hangs the clock pins of a macro on a buffer of its own, a twin of
+# the leaf buffer that ends nearest to it, so that the macro is
+# clocked with those registers without loading their net. The buffer
+# starts on the first pin and is legalized beside it.
+proc top_hang_macro_clock {inst pins root_net name} {
+    set leaf_net [top_nearest_leaf_net $root_net $inst]
+    set leaf_driver [[$leaf_net getFirstOutput] getInst]
+    set parent_net [[$leaf_driver findITerm A] getNet]
+    lassign [top_pin_centre $inst [[[lindex $pins 0] getMTerm] getName]] x y
+    set buffer [odb::dbInst_create [ord::get_db_block] [$leaf_driver getMaster] $name]
+    set dbu [top_dbu]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set net [top_clock_net ${name}_out]
+    [$buffer findITerm A] connect $parent_net
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+}
+
+# Mean of the early and late rising clock arrival at a pin, at the
+# first scene of the session, which is the slow corner of the
+# functional mode
+proc top_clock_arrival {pin} {
+    set scene [[lindex [sta::scenes] 0] name]
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    if {[regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    error "no rising clock arrival at [get_full_name $pin]"
+}
+
+# Registers whose clock pin a clock cell reaches through buffers
+proc top_port_registers_by_tree {cell_name} {
+    set block [ord::get_db_block]
+    set output [[[$block findInst $cell_name] findITerm Y] getNet]
+    set found {}
+    foreach sink [top_net_sinks $output] {
+        if {[llength $sink] != 2 || [lindex $sink 1] ne "CLK"} {
+            continue
+        }
+        set inst [$block findInst [lindex $sink 0]]
+        if {[[$inst getMaster] isSequential]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Mean rising arrival at one pin of each instance
+proc top_mean_arrival {insts pin_name} {
+    set total 0.0
+    foreach inst $insts {
+        set total [expr {$total + [top_clock_arrival [get_pins "[$inst getName]/$pin_name"]]}]
+    }
+    return [expr {[llength $insts] ? $total / [llength $insts] : 0.0}]
+}
+
+# Mean arrival at the registers of each tile, the target of the top's
+# register trees, at the session's first corner
+proc top_tree_target {} {
+    set tile_lib [lsearch -inline -glob $::env(LIBS_SS) */eq_tile_SS.lib]
+    set pins [lmap inst [dict values [top_tiles]] {get_pins [$inst getName]/clk}]
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [top_clock_arrival $pin]}]
+    }
+    set pin_mean [expr {$total / [llength $pins]}]
+    set inside [expr {([top_block_tree_latency $tile_lib clk min $::tile_pin_slew] + \
+                       [top_block_tree_latency $tile_lib clk max $::tile_pin_slew]) / 2}]
+    return [list $pin_mean $inside]
+}
+
+# Takes the nearest balance buffer off a register tree: its driver
+# moves onto its output net, so the names of the nets below stay
+proc top_remove_balance_buffer {group} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach inst [$block getInsts] {
+        if {[string match clock_balance_${group}* [$inst getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    if {![llength $names]} {
+        return 0
+    }
+    set inst [$block findInst [lindex [lsort -dictionary $names] end]]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    set driver [$input_net getFirstOutput]
+    unset_dont_touch [get_cells [$inst getName]]
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    $driver disconnect
+    $driver connect $output_net
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $input_net
+    return 1
+}
+
+# Brings the mean arrival of each register tree, below its tap
+# clock_tap_GROUP, within half a balance step of the tiles' registers,
+# by small buffers after the tap or by taking them off again. aclk is
+# measured from its own pin. On estimated wires each step is timed
+# again; on routed wires, whose new pieces have no parasitics yet, the
+# count of steps follows from the first measurement. One line a tree
+# goes to the report.
+proc top_balance_trees {groups wires file_name} {
+    upvar #0 balance_step step balance_limit limit balance_buffer cell
+    lassign [top_tree_target] pin_mean inside
+    set target [expr {$pin_mean + $inside}]
+    set aclk_source [top_clock_arrival [get_pins clock_aclk_root/A]]
+    set channel [open $file_name w]
+    puts $channel [format "%-12s %10.1f ps" tile_pins $pin_mean]
+    puts $channel [format "%-12s %10.1f ps" tile_inside $inside]
+    puts $channel [format "%-12s %10.1f ps" target $target]
+    puts $channel [format "%-12s %8s %10s %10s %6s" tap registers before after change]
+    set changes 0
+    foreach group $groups {
+        set registers [top_port_registers_by_tree clock_tap_$group]
+        if {![llength $registers]} {
+            continue
+        }
+        set offset [expr {$group eq "aclk" ? $aclk_source : 0.0}]
+        set before [expr {[top_mean_arrival $registers CLK] - $offset}]
+        set mean $before
+        set change 0
+        lassign [top_inst_box [[ord::get_db_block] findInst clock_tap_$group]] x y
+
+        # One direction a tree, so that a step larger than the window
+        # cannot swing back and forth
+        set later [expr {$target > $mean}]
+        while {abs($change) < $limit && abs($target - $mean) > $step / 2} {
+            if {$later} {
+                insert_buffer -net clock_tap_${group}_out -buffer_cell $cell \
+                    -location [list [expr {$x + 1.0}] $y] -buffer_name clock_balance_$group \
+                    -net_name clock_balance_${group}_wire
+                incr change
+            } elseif {[top_remove_balance_buffer $group]} {
+                incr change -1
+            } else {
+                break
+            }
+            if {$wires ne "routed"} {
+                top_wires $wires
+                set mean [expr {[top_mean_arrival $registers CLK] - $offset}]
+            } else {
+                set mean [expr {$before + $change * $step}]
+            }
+            if {($later && $mean > $target) || (!$later && $mean < $target)} {
+                break
+            }
+        }
+        puts $channel [format "%-12s %8d %8.1f ps %8.1f ps %6d" $group [llength $registers] $before $mean $change]
+        incr changes [expr {abs($change)}]
+    }
+    close $channel
+    return $changes
+}
+
+# Internal clock latency of a hardened block at an input slew, from
+# the rising table of its Liberty clock tree path, in the file's
+# time unit. kind is min or max.
+proc top_block_tree_latency {lib_file pin_name kind slew} {
+    set channel [open $lib_file]
+    set text [read $channel]
+    close $channel
+    set start [string first "pin(\"$pin_name\")" $text]
+    if {$start < 0} {
+        set start [string first "pin($pin_name)" $text]
+    }
+    if {$start < 0} {
+        error "$lib_file has no pin $pin_name"
+    }
+    set text [string range $text $start end]
+    set at [string first "timing_type : ${kind}_clock_tree_path" $text]
+    if {$at < 0} {
+        return 0.0
+    }
+    set text [string range $text $at end]
+    if {![regexp {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values]} {
+        error "$lib_file: no rising $kind clock tree path at $pin_name"
+    }
+    set values [split $values ,]
+    if {[llength $values] == 1} {
+        return [lindex $values 0]
+    }
+    set channel [open $lib_file]
+    set header [read $channel]
+    close $channel
+    set header [string range $header [string first "lu_table_template($template)" $header] end]
+    if {![regexp {index_1\("([^"]+)"\)} $header -> slews]} {
+        error "$lib_file: no template $template"
+    }
+    set slews [split $slews ,]
+    for {set index 1} {$index < [llength $slews]} {incr index} {
+        if {$slew <= [lindex $slews $index] || $index == [llength $slews] - 1} {
+            set s0 [lindex $slews [expr {$index - 1}]]
+            set s1 [lindex $slews $index]
+            set v0 [lindex $values [expr {$index - 1}]]
+            set v1 [lindex $values $index]
+            return [expr {$v0 + ($v1 - $v0) * ($slew - $s0) / ($s1 - $s0)}]
+        }
+    }
 }

@@ -1,0 +1,55 @@
+# ----------------------------------------------------------------
+# eco.tcl
+# Clock balance, hold and last repairs on the routed macro
+# ----------------------------------------------------------------
+
+source flow/eq_top/setup.tcl
+
+open_stage 5_3_fill $repair_corners
+top_wires routed
+top_read_modes $repair_corners
+top_wires routed
+set_dont_use [get_lib_cells $dont_use_cells]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+# The exchange outputs keep the tiles' own drivers. The inputs may
+# take hold buffers, which hierarchical timing at FF asks for.
+top_keep_exchange_nets {xl_dout* xr_dout*} {xl_din* xr_din*}
+run_hook eco
+
+# ================================================================
+# Register trees on the extracted wires
+# ================================================================
+
+# The trees were balanced on placement estimates. Each is brought to
+# the tiles' registers again here, ahead of the hold repair, in whole
+# balance buffers counted from the extracted arrivals.
+set groups {aclk control}
+for {set column 0} {$column < $columns} {incr column} {
+    lappend groups lower_$column upper_$column
+}
+remove_fillers
+unset_dont_touch [get_cells {clock_tap_* clock_balance_*}]
+global_route -start_incremental
+top_balance_trees $groups routed [report_file 6_eco_balance.txt]
+set_dont_touch [get_cells {clock_tap_* clock_balance_*}]
+top_report_scenes 6_eco_before
+
+# ================================================================
+# Setup at SS, hold at FF
+# ================================================================
+
+repair_design
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+top_mend_exchange_hold {xl_din* xr_din*} $hold_margin $exchange_hold_buffer $exchange_hold_limit
+detailed_placement
+global_route -end_incremental
+
+detailed_route -output_drc [report_file 6_eco_drc.rpt] -or_seed $router_seed -verbose 1
+filler_placement $filler_cells
+global_connect
+check_placement
+
+top_wires routed
+top_report_scenes 6_eco_after
+
+save_stage 6_1_eco
