@@ -46,6 +46,7 @@ include flow/eq_tile/eq_tile.mk
 # ================================================================
 
 -include scripts/checks.mk
+-include scripts/models.mk
 
 # ================================================================
 # Sign-off
@@ -54,11 +55,21 @@ include flow/eq_tile/eq_tile.mk
 include signoff/signoff.mk
 
 # ================================================================
+# Hand-off
+# ================================================================
+
+include flow/handoff.mk
+
+# ================================================================
 # Integration and cleaning
 # ================================================================
 
-# Layout checks of every landing
-ci: tile tile-check-fault tile-early
+# Every landing: the function checks of both levels, each level's flow
+# at full size through detailed routing with its equivalence and early
+# checks, and the project's own checks with their bad inputs.
+ci: function tile-ci tile tile-check-fault tile-early top-ci top-views \
+    check-reset check-vt check-pins check-scan \
+    check-reset-bad check-vt-bad check-pins-bad check-scan-bad check-models-bad
 
 clean:
 	rm -rf $(BUILD)/eq_tile $(BUILD)/eq_top

@@ -4,7 +4,7 @@
 # ----------------------------------------------------------------
 
 SIGNOFF_RUNS   = $(BUILD)/signoff_runs
-SIGNOFF_GROUPS = lock,design,bench,mutants
+SIGNOFF_GROUPS = lock,design,bench,coverage,mutants
 
 # ================================================================
 # Function checks of every landing
