@@ -143,7 +143,8 @@ from the training symbol in either part. ``evt_sat`` is one pulse for each
 symbol outside Acquire in which a FIR output or a soft output saturated.
 
 The tile's latency from ``smp_data`` at its port to ``sym_soft`` at its port
-is 10 cycles, and from ``smp_mark`` to ``sym_mark`` the same.
+is 10 cycles, and from ``smp_mark`` to ``sym_mark`` the same. The own word
+reaches ``xl_dout`` and ``xr_dout`` 2 cycles after ``smp_data``.
 
 3. Register Map
 ===============
@@ -289,6 +290,7 @@ from its ``smp_mark`` to its ``sym_mark`` (10 cycles, section 2).
    ``smp_sync`` pin to the tiles' ``smp_mark``    5
    tiles' ``sym_*`` to the ``sym_*`` pins         1
    ``smp_sync`` pin to ``sym_mark`` pins          6 + ``L_tile`` = 16
+   ``smp_data`` pins to ``xl_dout``, ``xr_dout``  7 + ``d_c``
    =============================================  ==================
 
 4.2 Rules
@@ -483,3 +485,15 @@ it has taken is finished. The register file follows the shadows throughout
 the reset. The shadows take the register file in the first cycle after
 ``rst_n`` only when the ``aclk`` domain is not in reset at that edge, and
 otherwise keep their reset values.
+
+6.3 Exchange Outputs
+--------------------
+
+``xl_dout`` and ``xr_dout`` come from registers of the edge tiles that
+``rst_n`` clears. Both outputs are 0 after ``clk`` edge 6 from the fall of
+``rst_n`` and stay 0 until ``clk`` edge 6 from its rise (section 6.1). At
+that edge they start to carry the edge tiles' own words, 7 + ``d_c`` cycles
+after the pins held them (section 4.1), with ``d_c`` = 0 until the first
+valid marker. Words that the pins take while ``rst_n`` is low pass in the
+same way. When the pins hold zeros from the reset on, both outputs therefore
+stay 0 until 7 + ``d_c`` cycles after the first nonzero word.

@@ -23,6 +23,7 @@ module eq_top_tb;
   localparam int MAX_PRINTED     = 40;
   localparam int MAX_ERRORS      = 2000;
 
+  localparam int EXCHANGE_LATENCY = 7;
   localparam int DECISION_MARGIN  = 4;
   localparam int MISMATCH_LIMIT   = 1000;
   localparam int DEVIATION_LIMIT  = 32;
@@ -396,6 +397,9 @@ module eq_top_tb;
   bit          watch_valid;
   logic [15:0] valid_seen_low;
 
+  bit          exchange_quiet;
+  int          zero_words;
+
   initial begin
     armed                   = 0;
     started                 = 0;
@@ -414,6 +418,8 @@ module eq_top_tb;
     window_end_ns           = 0.0;
     watch_valid             = 0;
     valid_seen_low          = '0;
+    exchange_quiet          = 0;
+    zero_words              = 0;
   end
 
   function automatic int decide(input int value, input bit qam);
@@ -505,6 +511,17 @@ module eq_top_tb;
     soft_deviation_max      = 0;
   endtask
 
+  // Words as the pins take them, counted on the rising edge to stay clear
+  // of the stimulus, which changes on the falling one.
+  always @(posedge clk) begin
+    if (smp_data === '0 && smp_mark === '0 && smp_sync === 1'b0) begin
+      zero_words++;
+    end else begin
+      zero_words = 0;
+      if (rst_n) exchange_quiet = 0;
+    end
+  end
+
   always @(negedge clk) begin
     cycle++;
 
@@ -513,9 +530,15 @@ module eq_top_tb;
       rst_low_cycles++;
       if (rst_low_cycles > RESET_GRACE && sym_valid !== '0)
         fail($sformatf("sym_valid 0x%04h while rst_n is low", sym_valid));
+      if (rst_low_cycles > RESET_GRACE) exchange_quiet = 1;
     end else begin
       rst_low_cycles = 0;
     end
+
+    // exchange outputs from reset to the first word
+    if (exchange_quiet && (!rst_n || zero_words > EXCHANGE_LATENCY)
+        && (xl_dout !== '0 || xr_dout !== '0))
+      fail($sformatf("xl_dout 0x%014h xr_dout 0x%014h before the first word after rst_n", xl_dout, xr_dout));
 
     // valid watch for restarts
     if (watch_valid) begin
@@ -1454,6 +1477,8 @@ module eq_top_tb;
     int          start_symbol;
     int          phase_moved;
     int          phase_limit;
+    int          next_sync;
+    int          restart_edge;
 
     load_case();
     power_on_reset();
@@ -1554,6 +1579,33 @@ module eq_top_tb;
     start_play(CHECK_DECISION);
     finish_play();
     judge_decisions("replay after the restart");
+
+    // Restart under traffic with adaptation off, because updates of symbols
+    // decided before the restart still land after the hold ends. Traffic
+    // stops before the next marker, which would train the restarted tiles.
+    write_register(ADDR_ADAPT, config_values[0] & ~32'h2);
+    command(COMMAND_APPLY);
+    next_sync = first_sync_line + 1;
+    while (next_sync < stim_cycles && !stim_lines[next_sync][456]) next_sync++;
+    @(posedge clk);
+    stim_index  = 0;
+    stim_active = 1;
+    while (stim_index < first_sync_line + 32) @(posedge clk);
+    command(COMMAND_RESTART);
+    restart_edge = write_taken_edge();
+    while (stim_active && stim_index < next_sync - 8) @(posedge clk);
+    stim_active = 0;
+    $display("restart under traffic: clk edge %0d, traffic for %0d more cycles", restart_edge, clk_edges - restart_edge);
+    clk_cycles(8);
+    wait_store_idle(idle);
+    clk_cycles(32);
+    expect_register(ADDR_REFUSED, 32'h0);
+    command(COMMAND_SNAPSHOT);
+    clk_cycles(8);
+    wait_store_idle(idle);
+    foreach (TAP_TILES[i])
+      for (int w = 0; w < 12; w++)
+        expect_store(16 * TAP_TILES[i] + w, taps[TAP_TILES[i]][w]);
   endtask
 
   // ----------------------------------------------------------------
