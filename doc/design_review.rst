@@ -36,7 +36,7 @@ status column gives the state of that cover at the commit of this file.
      - high
      - Exchange outputs hold 60 ps past the mean clock arrival at both levels.
      - Output budget minimum of -60 ps at both levels. Flat timing of two abutted copies at SS and FF. The testbench ring run checks the two-cycle landing at both macro edges.
-     - partly run
+     - partly run: budgets in both levels' constraints and the ring run; the flat timing of two abutted copies is written but its figures are not yet recorded
    * - DR-3
      - A reset asserted asynchronously into synchronous logic is seen on different edges, so a snapshot can overwrite another tile's words.
      - high
@@ -48,13 +48,13 @@ status column gives the state of that cover at the commit of this file.
      - medium
      - Tile clock pin at the middle of the bottom edge, exchange groups on a symmetric branch pair within 10 ps, columns 0 and 7 within 15 ps.
      - Clock report at SS, TT and FF at both levels.
-     - open
+     - run: tile left against right 1.0 ps at SS, TT and FF (tile-6), columns 0 and 7 within 0.7 ps at SS (top-4)
    * - DR-5
      - ``aclk`` was taken to track ``clk`` at the boundary, which hides a 42 ps hold miss at FF.
      - medium
      - ``aclk`` arrives 0 to 100 ps after ``clk``, given as a source latency range in the constraints.
      - Sign-off timing in ``func`` at SS and FF, with the worst paths between the clocks at both ends of the range.
-     - open
+     - partly run: sign-off timing in func at SS and FF passes with the range timed as its middle and 50 ps of uncertainty; the report at each end of the range is not yet recorded
    * - DR-6
      - A snapshot held the phase loop open for 16 cycles, so 16QAM could relock 90 degrees away.
      - medium
@@ -72,7 +72,7 @@ status column gives the state of that cover at the commit of this file.
      - medium
      - LVT clock cells, trunk and H-tree on M6 and M7 at double width and spacing, and a budget by segment.
      - First clock tree's report of insertion by segment at SS, TT and FF.
-     - open
+     - run: 442 ps at SS against 650 ps (top-4), by segment in the plan
    * - DR-9
      - The outline arithmetic and the two-port memory's Liberty view were wrong.
      - low
@@ -101,7 +101,7 @@ same form.
      - high
      - The top's drop analysis counts each tile instance at the power of its own run, on its M5 supply pins.
      - Whole sign-off run of the top, ``ir`` check, with each tile's power in the report.
-     - open
+     - run, failing: the tiles count at 10.03 mW each and the drop reads 9.98% against 2.0% (top-sign-2), listed in the pending list
    * - R2-2
      - A reset of one domain during an AXI access hangs the bus, or returns the answer of an older read for a new address.
      - high

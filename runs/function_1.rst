@@ -3,9 +3,9 @@
 .. First bench, coverage and mutation runs
 .. ======================================================================
 
-=====================================
-Run Record: Bench, Coverage, Mutants
-=====================================
+=================================================
+Run Record: Bench, Coverage, Mutants (function-1)
+=================================================
 
 The first sign-off runs of the function checks at the top level
 (``--only lock,design,bench,coverage`` and ``--only mutants``) were made

@@ -9,3 +9,4 @@ tile-6,2026-12-20,eq_tile,whole sign-off,0.0,0.0,9.7,0,0,2577.0,uncommitted,SIGN
 top-2,2026-12-20,eq_top,clock trees,-14.1,-69.5,-94.7,-,-,4527.3,uncommitted,trunk and H-tree by hand and register trees balanced to the tiles' registers; insertion 469 ps SS; skew 38 ps; hold left for the routed macro
 top-3,2026-12-20,eq_top,GDS and views,-1.4,-1.4,9.7,0,0,5079.8,uncommitted,on an abstract of the routed tile with shapes as drawn; 41445 cells; exchange outputs miss at SS
 top-4,2026-12-20,eq_top,GDS and views,-14.6,-80.3,2.8,0,592,5143.6,uncommitted,on the tile's published views of 18:46 whose merged M5 shapes cover the pins; 39673 cells; exchange outputs miss at SS
+top-sign-2,2026-12-20,eq_top,whole sign-off,3.1,0.0,7.2,-,224,5148.3,uncommitted,SIGNOFF FAIL on routing (224 M5 shorts at the tiles bottom edges) and ir (9.98% VSS) and electrical (113 ports without buffer) and levels; 273.6 mW; 39643 cells

@@ -194,9 +194,10 @@ $(TOP_BUILD)/reports/6_final_clock_latency.txt: $(TOP_FINAL_CLOCK)
 	$(call top_run,flow/eq_top/clock_report.tcl,6_final_clock_latency,CORNER=ALL PREFIX=6_final)
 
 # Router violations and negative slack fail unless signoff/pending
-# lists them
+# lists them. The flow's own figures go by the name eq_top_flow, apart
+# from sign-off's, since the two timers pick different reference pins.
 top-results: $(TOP_FINAL_TIMING) $(TOP_BUILD)/reports/6_final_clock_latency.txt $(TOP_BUILD)/reports/6_final_drc.txt
-	@python3 flow/lib/check_results.py --design eq_top --pending signoff/pending \
+	@python3 flow/lib/check_results.py --design eq_top_flow --pending signoff/pending \
 	    --drc $(TOP_BUILD)/reports/6_final_drc.txt $(TOP_FINAL_TIMING)
 
 # ================================================================
