@@ -10,3 +10,7 @@ top-2,2026-12-20,eq_top,clock trees,-14.1,-69.5,-94.7,-,-,4527.3,uncommitted,tru
 top-3,2026-12-20,eq_top,GDS and views,-1.4,-1.4,9.7,0,0,5079.8,uncommitted,on an abstract of the routed tile with shapes as drawn; 41445 cells; exchange outputs miss at SS
 top-4,2026-12-20,eq_top,GDS and views,-14.6,-80.3,2.8,0,592,5143.6,uncommitted,on the tile's published views of 18:46 whose merged M5 shapes cover the pins; 39673 cells; exchange outputs miss at SS
 top-sign-2,2026-12-20,eq_top,whole sign-off,3.1,0.0,7.2,-,224,5148.3,uncommitted,SIGNOFF FAIL on routing (224 M5 shorts at the tiles bottom edges) and ir (9.98% VSS) and electrical (113 ports without buffer) and levels; 273.6 mW; 39643 cells
+top-5,2026-12-20,eq_top,GDS and views,-8.0,-58.0,10.5,0,593,5178.7,uncommitted,flow of top-sign-4: 10 ps setup margin; port buffers on exchange inputs; no buffer removal after placement; 1.344 um M5 straps; 40301 cells
+top-sign-1,2026-12-20,eq_top,whole sign-off,10.2,0.0,1.5,-,224,5143.6,uncommitted,SIGNOFF FAIL on structure and crossings (listed since) and routing and ir (11.2% VSS with the tiles at 0 mW) and electrical (116 ports) and levels; 112.8 mW; 39673 cells
+top-sign-3,2026-12-20,eq_top,whole sign-off,-2.1,-3.6,8.3,-,225,5175.3,uncommitted,SIGNOFF FAIL on slack (AXI access logic at SS) and drc (one V6 spacing at u_tile_x2) and routing and ir (8.1% VSS) and electrical (112 exchange outputs) and levels; 273.7 mW; 40211 cells
+top-sign-4,2026-12-20,eq_top,whole sign-off,7.9,0.0,9.2,-,225,5178.7,uncommitted,SIGNOFF FAIL on lvs (one M6 short at u_tile_x2's bottom edge); open on routing and ir (8.15% VSS and 4.69% VDD) and electrical (112 exchange outputs) and levels; 273.7 mW; 40301 cells

@@ -207,6 +207,7 @@ sources.VSS = [
     ["M9", 425.556, 29.0], ["M9", 425.556, 35.0], ["M9", 425.556, 41.0],
     ["M9", 465.556, 29.0], ["M9", 465.556, 35.0], ["M9", 465.556, 41.0],
     ["M9", 505.556, 29.0], ["M9", 505.556, 35.0], ["M9", 505.556, 41.0],
+    ["M9", 545.556, 29.0], ["M9", 545.556, 35.0], ["M9", 545.556, 41.0],
     ["M9", 25.556, 69.0], ["M9", 25.556, 75.0], ["M9", 25.556, 81.0],
     ["M9", 65.556, 69.0], ["M9", 65.556, 75.0], ["M9", 65.556, 81.0],
     ["M9", 105.556, 69.0], ["M9", 105.556, 75.0], ["M9", 105.556, 81.0],
@@ -220,6 +221,7 @@ sources.VSS = [
     ["M9", 425.556, 69.0], ["M9", 425.556, 75.0], ["M9", 425.556, 81.0],
     ["M9", 465.556, 69.0], ["M9", 465.556, 75.0], ["M9", 465.556, 81.0],
     ["M9", 505.556, 69.0], ["M9", 505.556, 75.0], ["M9", 505.556, 81.0],
+    ["M9", 545.556, 69.0], ["M9", 545.556, 75.0], ["M9", 545.556, 81.0],
     ["M9", 25.556, 109.0], ["M9", 25.556, 115.0], ["M9", 25.556, 121.0],
     ["M9", 65.556, 109.0], ["M9", 65.556, 115.0], ["M9", 65.556, 121.0],
     ["M9", 105.556, 109.0], ["M9", 105.556, 115.0], ["M9", 105.556, 121.0],
@@ -233,6 +235,7 @@ sources.VSS = [
     ["M9", 425.556, 109.0], ["M9", 425.556, 115.0], ["M9", 425.556, 121.0],
     ["M9", 465.556, 109.0], ["M9", 465.556, 115.0], ["M9", 465.556, 121.0],
     ["M9", 505.556, 109.0], ["M9", 505.556, 115.0], ["M9", 505.556, 121.0],
+    ["M9", 545.556, 109.0], ["M9", 545.556, 115.0], ["M9", 545.556, 121.0],
     ["M9", 25.556, 149.0], ["M9", 25.556, 155.0], ["M9", 25.556, 161.0],
     ["M9", 65.556, 149.0], ["M9", 65.556, 155.0], ["M9", 65.556, 161.0],
     ["M9", 105.556, 149.0], ["M9", 105.556, 155.0], ["M9", 105.556, 161.0],
@@ -246,4 +249,5 @@ sources.VSS = [
     ["M9", 425.556, 149.0], ["M9", 425.556, 155.0], ["M9", 425.556, 161.0],
     ["M9", 465.556, 149.0], ["M9", 465.556, 155.0], ["M9", 465.556, 161.0],
     ["M9", 505.556, 149.0], ["M9", 505.556, 155.0], ["M9", 505.556, 161.0],
+    ["M9", 545.556, 149.0], ["M9", 545.556, 155.0], ["M9", 545.556, 161.0],
 ]

@@ -30,7 +30,7 @@ top_report_scenes 4_cts_tree
 # H-tree 20 to 60 ps slower than their routes on M6 and M7, so padding
 # for them would be too much or too little there.
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 detailed_placement
 check_placement
 global_connect

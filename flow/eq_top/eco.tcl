@@ -39,7 +39,7 @@ top_report_scenes 6_eco_before
 # ================================================================
 
 repair_design
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_buffer_removal
 top_mend_exchange_hold {xl_din* xr_din*} $hold_margin $exchange_hold_buffer $exchange_hold_limit
 detailed_placement
 global_route -end_incremental

@@ -33,7 +33,7 @@ top_report_scenes 5_global_route
 # register trees are balanced again
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 detailed_placement
 global_route -end_incremental
 

@@ -14,8 +14,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 run_hook place
 
 # The exchange ports join the outer tiles' own buffered pins a few
-# microns away across the edge half channel, which has no rows, so
-# they get no port buffers, also none from timing-driven placement.
+# microns away across the edge half channel, which has no rows.
+# Timing-driven placement puts no buffers on them.
 top_keep_exchange_nets {xl_* xr_*}
 
 # ================================================================
@@ -50,7 +50,11 @@ save_stage 3_2_stitch
 # Repair and legal placement
 # ================================================================
 
+# Every port but the exchange outputs gets a buffer. Those keep the
+# tiles' own drivers, whose path to the macro edge has no slack for
+# another cell.
 estimate_parasitics -placement
+top_keep_exchange_nets {xl_dout* xr_dout*} {xl_din* xr_din*}
 buffer_ports -buffer_cell $port_buffer
 
 # scan_en and test_mode are constant in this mode, so their trees are

@@ -156,7 +156,7 @@ set repair_corners {SS FF}
 set report_corners {SS TT FF}
 
 # Setup slack kept in hand for sign-off's own extraction
-set setup_margin 5
+set setup_margin 10
 
 # Hold slack kept in hand for the few ps that flat timing with the
 # tiles' netlists reads worse than their views

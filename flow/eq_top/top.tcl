@@ -730,8 +730,9 @@ proc top_mean_arrival {insts pin_name} {
     return [expr {[llength $insts] ? $total / [llength $insts] : 0.0}]
 }
 
-# Mean arrival at the registers of each tile, the target of the top's
-# register trees, at the session's first corner
+# Mean arrival at the tiles' clock pins and the tiles' own insertion,
+# whose sum is the target of the top's register trees, at the
+# session's first corner
 proc top_tree_target {} {
     set tile_lib [lsearch -inline -glob $::env(LIBS_SS) */eq_tile_SS.lib]
     set pins [lmap inst [dict values [top_tiles]] {get_pins [$inst getName]/clk}]
@@ -745,7 +746,7 @@ proc top_tree_target {} {
     return [list $pin_mean $inside]
 }
 
-# Takes the nearest balance buffer off a register tree: its driver
+# Takes the last balance buffer off a register tree: its driver
 # moves onto its output net, so the names of the nets below stay
 proc top_remove_balance_buffer {group} {
     set block [ord::get_db_block]
