@@ -36,7 +36,7 @@ status column gives the state of that cover at the commit of this file.
      - high
      - Exchange outputs hold 60 ps past the mean clock arrival at both levels.
      - Output budget minimum of -60 ps at both levels. Flat timing of two abutted copies at SS and FF. The testbench ring run checks the two-cycle landing at both macro edges.
-     - partly run: budgets in both levels' constraints and the ring run; the flat timing of two abutted copies is written but its figures are not yet recorded
+     - run: flat timing of two abutted copies, setup +99.9 ps at SS and hold +127.8 ps at FF (top-5), and the ring run
    * - DR-3
      - A reset asserted asynchronously into synchronous logic is seen on different edges, so a snapshot can overwrite another tile's words.
      - high
@@ -54,7 +54,7 @@ status column gives the state of that cover at the commit of this file.
      - medium
      - ``aclk`` arrives 0 to 100 ps after ``clk``, given as a source latency range in the constraints.
      - Sign-off timing in ``func`` at SS and FF, with the worst paths between the clocks at both ends of the range.
-     - partly run: sign-off timing in func at SS and FF passes with the range timed as its middle and 50 ps of uncertainty; the report at each end of the range is not yet recorded
+     - run, failing at one end: with aclk fixed at 0 ps the clk to aclk setup reads -6.7 ps at SS in flat timing (top-5, pending as flat-timing); at 100 ps every path meets; sign-off timing, which takes the middle of the range and 50 ps of uncertainty, passes
    * - DR-6
      - A snapshot held the phase loop open for 16 cycles, so 16QAM could relock 90 degrees away.
      - medium
@@ -101,7 +101,7 @@ same form.
      - high
      - The top's drop analysis counts each tile instance at the power of its own run, on its M5 supply pins.
      - Whole sign-off run of the top, ``ir`` check, with each tile's power in the report.
-     - run, failing: the tiles count at 10.03 mW each and the drop reads 9.98% against 2.0% (top-sign-2), listed in the pending list
+     - run, failing: the tiles count at 10.03 mW each and the drop reads 8.15% against 2.0% (top-sign-4), listed in the pending list
    * - R2-2
      - A reset of one domain during an AXI access hangs the bus, or returns the answer of an older read for a new address.
      - high

@@ -22,14 +22,15 @@ The specification is `doc/plan.rst`, the ports and registers are in
 
 The tile is signed off: its whole sign-off run gives SIGNOFF PASS. The
 macro is routed to GDS with its trunk and H-tree, but it is **not signed
-off**: its whole run fails on router violations, the supply drop, port
-electrical limits and the `levels` check, all listed in
+off**: its whole run fails on one M6 short (routing and LVS) and stays open on
+router shorts at the tiles' pins, the supply drop, port buffers on the
+exchange outputs and the `levels` check, all listed in
 `signoff/pending`. The RTL is frozen at commit `b24bfd3`; a later RTL
 change needs a reason from a report, a review or a failing test, named in
 its commit message.
 
 The table gives each target against its measured figure and the run that
-made it. Figures come from the build of commit `ae26c85` and the runs
+made it. Figures come from the build of commit `2f8f11e` and the runs
 named, which are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
@@ -37,21 +38,23 @@ named, which are recorded in `runs/`.
 | Throughput | 16 symbols per cycle | 16.000 | bench `test=workload`, run `function-1` |
 | Tile setup at SS, func | slack >= 0 at 714 ps | +9.6 ps | `tile-6` sign-off |
 | Tile hold at FF | slack >= 0 | +9.7 ps | `tile-6` sign-off |
-| Macro setup at SS, func | slack >= 0 at 714 ps | +3.1 ps (sign-off), -11.3 ps (flow's timer) | `top-sign-2` sign-off, `top-4` |
-| Macro hold at FF | slack >= 0 | +7.2 ps | `top-sign-2` sign-off |
-| Insertion delay | at most 650 ps | 442 ps at SS | `top-4` clock report |
-| Skew over every register | at most 120 ps | 34 ps at SS | `top-4` clock report |
-| Columns 0 and 7 clock pins | within 15 ps | 0.7 ps at SS | `top-4` clock report |
+| Macro setup at SS, func | slack >= 0 at 714 ps | +7.9 ps (sign-off), -8.0 ps (flow's timer) | `top-sign-4`, `top-5` |
+| Macro hold at FF | slack >= 0 | +9.2 ps | `top-sign-4` |
+| Flat timing across both levels | slack >= 0 | -18.7 ps setup at SS (open), hold +10.0 ps at FF | `top-5` flat timing |
+| Two abutted copies | slack >= 0 | setup +99.9 ps at SS, hold +127.8 ps at FF | `top-5` flat timing |
+| Insertion delay | at most 650 ps | 455 ps at SS | `top-5` clock report |
+| Skew over every register | at most 120 ps | 37.4 ps at SS | `top-5` clock report |
+| Columns 0 and 7 clock pins | within 15 ps | 2.2 ps at SS | `top-5` clock report |
 | Tile left against right exchange group | within 10 ps | 1.0 ps at SS, TT, FF | `tile-6` clock report |
 | Tile drop | at most 0.5% | 0.09% | `tile-6` sign-off |
-| Macro drop | at most 2.0% | 9.98% (open) | `top-sign-2` sign-off |
-| Router violations | 0 | tile 0, macro 224 (open) | `tile-6`, `top-sign-2` |
+| Macro drop | at most 2.0% | 8.15% (open) | `top-sign-4` |
+| Router violations | 0 | tile 0, macro 225 (open) | `tile-6`, `top-sign-4` |
 | SLVT share | at most 28% | tile 17.6% | `tile-6` |
 | Liberty against routed STA | within 10 ps | tile 14.6 ps at SS (open), 8.1 TT, 7.3 FF; macro 15.5 SS, 10.7 TT (open), 7.9 FF | `check-models` |
-| Outline | about 3:1 | 549.504 x 188.190 um (2.92:1) | `top-4` |
+| Outline | about 3:1 | 549.504 x 188.190 um (2.92:1) | `top-5` |
 | Channels | at most 10 um | 8.208 um | `top-1` |
 | Tile utilization | 68% at the start | 67.9% at the start, 73.2% routed | `tile-1`, `tile-6` |
-| Cells as placed | about 340,000 | 16 x 20,552 + 39,643 = 368,475 | `tile-6`, `top-sign-2` |
+| Cells as placed | about 340,000 | 16 x 20,552 + 40,301 = 369,133 | `tile-6`, `top-5` |
 | Line and branch coverage | at least 90% | 98.5% and 97.5% | run `function-1` |
 | Mutants | 26 of 30, 14 of 20 in control | bars met at both levels | run `function-1` |
 
