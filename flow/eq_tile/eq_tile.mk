@@ -177,14 +177,20 @@ TILE_VIEWS = $(TILE_BUILD)/views/eq_tile.lef $(TILE_BUILD)/views/eq_tile.gds \
 tile-views: $(TILE_VIEWS)
 
 $(TILE_BUILD)/stamps/views: $(TILE_BUILD)/6_final.odb FORCE
-	$(call stamp,$< flow/eq_tile/views.tcl flow/eq_tile/abstract_pins.py $(TILE_SETUP) $(TILE_FUNC_SDC),$(TILE_WORDS))
+	$(call stamp,$< flow/eq_tile/views.tcl flow/eq_tile/abstract_pins.py flow/eq_tile/abstract_cuts.py $(TILE_SETUP) $(TILE_FUNC_SDC),$(TILE_WORDS))
 
-# The abstract keeps shapes as drawn within 2 um of the outline, and
-# the tile's own metal on a signal pin joins the pin
+# The abstract keeps shapes as drawn within 2 um of the outline, the
+# tile's own metal on a signal pin joins the pin, and the tile's via
+# cuts in that band become blockages
 TILE_ABSTRACT_BAND = 2.0
 $(TILE_BUILD)/views/eq_tile.lef: $(TILE_BUILD)/stamps/views
 	$(call tile_run,flow/eq_tile/views.tcl,views_lef,CORNER=LEF STAGE=6_final)
 	@python3 flow/eq_tile/abstract_pins.py $@ $(TILE_ABSTRACT_BAND)
+	@klayout -zz -r flow/eq_tile/abstract_cuts.py -rd lef_file=$@ -rd def_file=$(TILE_BUILD)/6_final.def \
+	    -rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(TECH_LEF) $(CELL_LEFS)" \
+	    -rd band=$(TILE_ABSTRACT_BAND) > $(TILE_BUILD)/logs/views_cuts.log 2>&1 \
+	    || { tail -20 $(TILE_BUILD)/logs/views_cuts.log; exit 1; }
+	@grep "^abstract_cuts:" $(TILE_BUILD)/logs/views_cuts.log
 
 # One run a corner, so that each view keeps its own clock-to-output
 $(TILE_BUILD)/views/eq_tile_%.lib: $(TILE_BUILD)/stamps/views
@@ -245,8 +251,14 @@ tile-equiv: $(TILE_BUILD)/6_final.v
 
 TILE_SIGNOFF_FILES = $(TILE_BUILD)/1_synth.v $(TILE_BUILD)/6_final.def $(TILE_BUILD)/6_final.gds
 
+# The macro's sign-off reads the tile's verdict from this run's report
+# (signoff/eq_top.toml, [[macro]]), so the tile's whole run always
+# writes to eq_tile_record. TILE_SIGNOFF_RECORD=1 renews its rows in
+# runs/signoff.csv.
+TILE_SIGNOFF_RECORD ?=
 tile-signoff: $(TILE_SIGNOFF_FILES)
-	signoff run signoff/eq_tile.toml -j $(THREADS) --out $(BUILD)/signoff_runs/eq_tile_full
+	signoff run signoff/eq_tile.toml -j $(THREADS) $(if $(TILE_SIGNOFF_RECORD),--record) \
+	    --out $(BUILD)/signoff_runs/eq_tile_record
 
 # Full-size flow through detailed routing with its rule and slack
 # check, and the final netlist proved against the RTL
