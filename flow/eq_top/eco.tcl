@@ -11,9 +11,11 @@ top_read_modes $repair_corners
 top_wires routed
 set_dont_use [get_lib_cells $dont_use_cells]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# The exchange outputs keep their port buffers. The inputs may
-# take hold buffers, which hierarchical timing at FF asks for.
-top_keep_exchange_nets {xl_dout* xr_dout*} {xl_din* xr_din*}
+# The exchange outputs keep their port buffers, and their nets from
+# the tile pins stay out of repair. The inputs may take hold buffers,
+# which hierarchical timing at FF asks for.
+top_keep_exchange_nets {} {xl_din* xr_din*}
+top_keep_exchange_outputs {xl_dout* xr_dout*}
 run_hook eco
 
 # ================================================================
@@ -41,6 +43,8 @@ top_report_scenes 6_eco_before
 repair_design
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_buffer_removal
 top_mend_exchange_hold {xl_din* xr_din*} $hold_margin $exchange_hold_buffer $exchange_hold_limit
+top_mend_exchange_output_hold {xl_dout* xr_dout*} $exchange_output_hold_margin \
+    $exchange_output_setup_floor $exchange_hold_buffer $exchange_hold_limit
 detailed_placement
 global_route -end_incremental
 
@@ -68,6 +72,8 @@ puts "hold padding: [llength $trimmed_nets] nets behind smaller delay cells"
 # the first pass a few paths in the reset and AXI logic kept less than
 # the margin (sign-off read -3.6 ps at FF on one, run top-sign-7)
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+set trimmed_nets [concat $trimmed_nets [top_mend_exchange_output_hold {xl_dout* xr_dout*} \
+    $exchange_output_hold_margin $exchange_output_setup_floor $exchange_hold_buffer $exchange_hold_limit]]
 detailed_placement
 set block [ord::get_db_block]
 foreach name $trimmed_nets {

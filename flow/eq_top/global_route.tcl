@@ -12,9 +12,11 @@ top_wires placement
 set_dont_use [get_lib_cells $dont_use_cells]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
-# The exchange outputs keep their port buffers. The inputs may
-# take hold buffers, which hierarchical timing at FF asks for.
-top_keep_exchange_nets {xl_dout* xr_dout*} {xl_din* xr_din*}
+# The exchange outputs keep their port buffers, and their nets from
+# the tile pins stay out of repair. The inputs may take hold buffers,
+# which hierarchical timing at FF asks for.
+top_keep_exchange_nets {} {xl_din* xr_din*}
+top_keep_exchange_outputs {xl_dout* xr_dout*}
 run_hook global_route
 
 # ================================================================

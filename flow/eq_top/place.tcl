@@ -56,7 +56,7 @@ save_stage 3_2_stitch
 estimate_parasitics -placement
 top_keep_exchange_nets {} {xl_* xr_*}
 buffer_ports -buffer_cell $port_buffer
-top_keep_exchange_nets {xl_dout* xr_dout*}
+top_keep_exchange_outputs {xl_dout* xr_dout*}
 
 # scan_en and test_mode are constant in this mode, so their trees are
 # built on request

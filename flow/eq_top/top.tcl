@@ -401,6 +401,108 @@ proc top_mend_exchange_hold {patterns margin cell limit} {
     return $added
 }
 
+# The cells between a tile's exchange output pin and its port, from
+# the port back to the tile: the port buffer first, then any delay
+# cells. Each has one input; a net with other loads ends the walk.
+proc top_exchange_output_chain {port} {
+    set block [ord::get_db_block]
+    set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
+    set chain {}
+    while {1} {
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            error "exchange output [get_full_name $port]: net [$net getName] has no driver"
+        }
+        set inst [$driver getInst]
+        if {[[$inst getMaster] isBlock]} {
+            return [list $chain $net]
+        }
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend inputs $iterm
+            }
+        }
+        if {[llength $inputs] != 1} {
+            error "exchange output [get_full_name $port]: [$inst getName] is no buffer between tile and port"
+        }
+        lappend chain $inst
+        set net [[lindex $inputs 0] getNet]
+        if {[llength [$net getITerms]] != 2} {
+            error "exchange output [get_full_name $port]: net [$net getName] fans out between tile and port"
+        }
+    }
+}
+
+# Every net from a tile's exchange output pin to its port is kept out
+# of repair. The port buffer's input net ran out to a hold buffer and
+# a BUFx2 from the repair of the whole macro, 70 ps at SS, and flat
+# timing then missed setup at SS by 7.6 ps on the outputs of u_tile_y0
+# (run top-8) where the extracted layout needed a third of that delay
+# for hold. Padding on these nets comes only from
+# top_mend_exchange_output_hold.
+proc top_keep_exchange_outputs {patterns} {
+    set kept 0
+    foreach port [get_ports $patterns] {
+        lassign [top_exchange_output_chain $port] chain tile_net
+        set_dont_touch [get_nets -of_objects $port]
+        set_dont_touch [get_nets [$tile_net getName]]
+        incr kept 2
+        foreach inst $chain {
+            foreach iterm [$inst getITerms] {
+                if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] ne "NULL"} {
+                    set_dont_touch [get_nets [[$iterm getNet] getName]]
+                    incr kept
+                }
+            }
+        }
+    }
+    return $kept
+}
+
+# Hold on the exchange outputs: small buffers go in front of the port
+# buffer, one at a time, until hold has its margin or setup has less
+# than its floor. Returns the nets whose pins changed.
+proc top_mend_exchange_output_hold {patterns margin setup_floor cell limit} {
+    set added 0
+    set touched {}
+    foreach port [get_ports $patterns] {
+        set port_buffer [lindex [lindex [top_exchange_output_chain $port] 0] 0]
+        if {$port_buffer eq {}} {
+            error "exchange output [get_full_name $port] has no port buffer"
+        }
+        set load_pin {}
+        foreach iterm [$port_buffer getITerms] {
+            if {[$iterm isInputSignal]} {
+                set load_pin "[$port_buffer getName]/[[$iterm getMTerm] getName]"
+                lassign [top_pin_centre $port_buffer [[$iterm getMTerm] getName]] x y
+            }
+        }
+        for {set step 0} {$step < $limit} {incr step} {
+            set hold [get_property [lindex [find_timing_paths -through $port -path_delay min] 0] slack]
+            set setup [get_property [lindex [find_timing_paths -through $port -path_delay max] 0] slack]
+            if {$hold >= $margin || $setup < $setup_floor} {
+                break
+            }
+            set split_net [get_nets -of_objects [get_pins $load_pin]]
+            lappend touched [get_full_name $split_net]
+            unset_dont_touch $split_net
+            insert_buffer -buffer_cell $cell -load_pins [get_pins $load_pin] -location [list $x $y] \
+                -buffer_name exchange_out_hold -net_name exchange_out_hold_wire
+            lappend touched [get_full_name [get_nets -of_objects [get_pins $load_pin]]]
+            incr added
+        }
+    }
+    top_keep_exchange_outputs $patterns
+    puts "exchange hold: $added buffers before exchange output port buffers"
+    return [lsort -unique $touched]
+}
+
 # ================================================================
 # Scan
 # ================================================================
