@@ -13,10 +13,10 @@
 # the layout rules want 33 nm (V4.S.1-2-3, 105 markers in the macro's
 # sign-off run top-sign-9). Every cut shape of the routed tile that
 # reaches into the band is added to the blockages on its cut layer.
-# Cuts less than 2 x JOIN_UM apart, such as the via rows under the
+# Cuts less than twice join_um (20 nm) apart, such as the via rows under the
 # supply rails, join into one rectangle (a blockage that covers the gap
-# keeps the macro's cuts at least as far away as the cuts would): 60,700
-# cuts become some 12,000 rectangles.
+# keeps the macro's cuts at least as far away as the cuts would): on
+# the routed tile of run tile-8, 60,737 cuts became 18,795 rectangles.
 
 import re
 import sys
