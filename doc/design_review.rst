@@ -36,7 +36,7 @@ status column gives the state of that cover at the commit of this file.
      - high
      - Exchange outputs hold 60 ps past the mean clock arrival at both levels.
      - Output budget minimum of -60 ps at both levels. Flat timing of two abutted copies at SS and FF. The testbench ring run checks the two-cycle landing at both macro edges.
-     - run: flat timing of two abutted copies, setup +95.8 ps at SS and hold +122.1 ps at FF (top-8), and the ring run
+     - run: flat timing of two abutted copies, setup +99.0 ps at SS and hold +120.1 ps at FF (top-11), and the ring run
    * - DR-3
      - A reset asserted asynchronously into synchronous logic is seen on different edges, so a snapshot can overwrite another tile's words.
      - high
@@ -48,13 +48,13 @@ status column gives the state of that cover at the commit of this file.
      - medium
      - Tile clock pin at the middle of the bottom edge, exchange groups on a symmetric branch pair within 10 ps, columns 0 and 7 within 15 ps.
      - Clock report at SS, TT and FF at both levels.
-     - run: tile left against right 0.9 ps at SS, TT and FF (tile-8), columns 0 and 7 within 0.5 ps at SS, and the macro's left- against right-edge exchange registers 3.4 ps apart at SS in flat timing (top-8)
+     - run: tile left against right 0.9 ps at SS, TT and FF (tile-8), columns 0 and 7 within 0.7 ps at SS, and the macro's left- against right-edge exchange registers 3.5 ps apart at SS in flat timing (top-11)
    * - DR-5
      - ``aclk`` was taken to track ``clk`` at the boundary, which hides a 42 ps hold miss at FF.
      - medium
      - ``aclk`` arrives 0 to 100 ps after ``clk``, given as a source latency range in the constraints.
      - Sign-off timing in ``func`` at SS and FF, with the worst paths between the clocks at both ends of the range.
-     - run: with aclk fixed at 0 ps the worst clk to aclk setup is +3.8 ps at SS, and at 100 ps the worst aclk to clk setup is +10.4 ps, with hold met at both ends at every corner in flat timing (top-8); sign-off timing, which takes the middle of the range and 50 ps of uncertainty, passes
+     - run: with aclk fixed at 0 ps the worst clk to aclk setup is +0.7 ps at SS, and at 100 ps the worst aclk to clk setup is +2.9 ps, with hold met at both ends at every corner in flat timing (top-11); sign-off timing, which takes the middle of the range and 50 ps of uncertainty, passes
    * - DR-6
      - A snapshot held the phase loop open for 16 cycles, so 16QAM could relock 90 degrees away.
      - medium

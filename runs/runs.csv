@@ -23,3 +23,7 @@ top-sign-5,2026-12-21,eq_top,whole sign-off (stopped),-,-,-,-,-,-,18e8428,on the
 top-sign-6,2026-12-21,eq_top,whole sign-off (stopped),-,-,-,-,-,-,adcc5b3,ir passes at 1.07% VDD and 1.05% VSS; slack passes; routing finds 1197 end-of-line markers at the tiles' pins in its first slice; stopped before drc
 top-sign-7,2026-12-21,eq_top,whole sign-off (stopped),-,-,-3.6,-,-,-,ec2be8c,no marker at a tile pin; 76 markers on top nets in three slices; hold -3.6 ps at FF from reset into the AXI slave; stopped for top-8
 top-sign-9,2026-12-21,eq_top,whole sign-off,11.2,0.0,7.2,-,105,5241.9,31ae5d4,SIGNOFF FAIL on drc only: 105 V4 spacing markers at the tiles' bottom edges (209 of 1045 windows); routing 0 markers (its row in the pending list was stale); 27 checks pass including lvs ir electrical slack levels; drop 1.07% VDD 1.05% VSS; 272.6 mW; recorded
+top-9,2026-12-21,eq_top,GDS and views,-9.5,-,11.6,0,0,-,15136f9,abstract with the tile's V1 to V4 cuts within 2 um of its outline as blockages; router 0 markers; flat timing -6.7 ps at SS on 14 exchange outputs of u_tile_y0 behind an HB1 and a BUFx2 of the hold repair
+top-sign-9-drc,2026-12-21,eq_top,sign-off drc alone,-,-,-,-,0,-,15136f9,on top-9: no V4 spacing marker in 209 of 1045 windows; the check failed only on its stale pending row
+top-10,2026-12-21,eq_top,GDS,0.7,-,1.4,0,0,-,-,exchange output nets kept out of every repair and mended to the hold margin in the repair session: no output was padded; the one-corner report read 1.4 ps at FF on xl_dout[21] and flat timing -1.6 ps (the repair session's reference register read 12.1 ps); not committed as such
+top-11,2026-12-21,eq_top,GDS and views,-9.0,-,9.3,0,0,5240.2,a4b4e4f,exchange outputs mended to 25 ps in the repair session while setup at SS keeps 60 ps: 38 BUFx2 on the lower row; 44980 cells; flat timing setup +0.7 ps SS hold +11.2 ps FF; insertion 466.9 ps SS; skew 38.0 ps

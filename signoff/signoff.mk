@@ -28,12 +28,14 @@ function: function-tile function-top
 # ================================================================
 
 # Every level from a clean build to GDS, the tile first, then the
-# project's own checks. Every step runs, and the target fails if any
-# of them failed.
+# macro's views, flat timing and the project's own checks, which read
+# the views and layouts as they stand. Every step runs, and the target
+# fails if any of them failed.
 .PHONY: signoff
 signoff:
 	@status=0; \
-	for step in tile-signoff top-signoff check-reset check-vt check-pins check-scan; do \
+	for step in tile-signoff top-signoff top-views top-flat check-models check-reset check-vt check-pins \
+	        check-scan; do \
 	    $(MAKE) $$step || { echo "signoff: $$step failed"; status=1; }; \
 	done; \
 	exit $$status
