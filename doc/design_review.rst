@@ -101,7 +101,7 @@ same form.
      - high
      - The top's drop analysis counts each tile instance at the power of its own run, on its M5 supply pins.
      - Whole sign-off run of the top, ``ir`` check, with each tile's power in the report.
-     - run: the tiles count at 10.09 mW each and the drop reads 1.07% on VDD and 1.05% on VSS against 2.0% (top-sign-6), with the mesh and memory straps of plan section 9
+     - run: the tiles count at 10.09 mW each and the drop reads 1.07% on VDD and 1.05% on VSS against 2.0% (top-sign-6, and again in top-sign-11), with the mesh and memory straps of plan section 9
    * - R2-2
      - A reset of one domain during an AXI access hangs the bus, or returns the answer of an older read for a new address.
      - high

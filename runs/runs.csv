@@ -19,7 +19,7 @@ tile-8,2026-12-21,eq_tile,whole sign-off,0.0,0.0,10.6,0,0,2579.5,adcc5b3,SIGNOFF
 top-6,2026-12-21,eq_top,GDS,5.9,0.0,10.8,0,0,-,adcc5b3,new M8/M9 mesh from the bumps and memory straps; port buffers on the 112 exchange outputs; hold padding trimmed on setup misses; flow estimate of the drop 1.14% VDD 1.20% VSS
 top-7,2026-12-21,eq_top,GDS and views,-4.6,-,1.1,0,0,5241.9,ec2be8c,tile abstract with the pins' own metal in the pins; flow timer reads the exchange outputs -4.6 ps at SS; flat timing met (+4.0 ps SS setup)
 top-8,2026-12-21,eq_top,GDS and views,-10.9,-,11.5,0,0,5241.9,31ae5d4,hold repaired again after the trim; 45016 cells; insertion 467.6 ps SS; skew 38.8 ps; flow timer's -10.9 ps on the exchange outputs is pending
-top-sign-5,2026-12-21,eq_top,whole sign-off (stopped),-,-,-,-,-,-,18e8428,on the first new grid with the M9 pitch snapped: electrical, lvs, slack, drc and mutants pass; ir fails because bump points fall off the snapped M9 straps; the routing check of the drawn-shape abstract ran over an hour and was stopped
+top-sign-5,2026-12-21,eq_top,whole sign-off (stopped),-,-,-,-,-,-,18e8428,"on the first new grid with the M9 pitch snapped: electrical, lvs, slack, drc and mutants pass; ir fails because bump points fall off the snapped M9 straps; the routing check of the drawn-shape abstract ran over an hour and was stopped"
 top-sign-6,2026-12-21,eq_top,whole sign-off (stopped),-,-,-,-,-,-,adcc5b3,ir passes at 1.07% VDD and 1.05% VSS; slack passes; routing finds 1197 end-of-line markers at the tiles' pins in its first slice; stopped before drc
 top-sign-7,2026-12-21,eq_top,whole sign-off (stopped),-,-,-3.6,-,-,-,ec2be8c,no marker at a tile pin; 76 markers on top nets in three slices; hold -3.6 ps at FF from reset into the AXI slave; stopped for top-8
 top-sign-9,2026-12-21,eq_top,whole sign-off,11.2,0.0,7.2,-,105,5241.9,31ae5d4,SIGNOFF FAIL on drc only: 105 V4 spacing markers at the tiles' bottom edges (209 of 1045 windows); routing 0 markers (its row in the pending list was stale); 27 checks pass including lvs ir electrical slack levels; drop 1.07% VDD 1.05% VSS; 272.6 mW; recorded
@@ -27,3 +27,5 @@ top-9,2026-12-21,eq_top,GDS and views,-9.5,-,11.6,0,0,-,15136f9,abstract with th
 top-sign-9-drc,2026-12-21,eq_top,sign-off drc alone,-,-,-,-,0,-,15136f9,on top-9: no V4 spacing marker in 209 of 1045 windows; the check failed only on its stale pending row
 top-10,2026-12-21,eq_top,GDS,0.7,-,1.4,0,0,-,-,exchange output nets kept out of every repair and mended to the hold margin in the repair session: no output was padded; the one-corner report read 1.4 ps at FF on xl_dout[21] and flat timing -1.6 ps (the repair session's reference register read 12.1 ps); not committed as such
 top-11,2026-12-21,eq_top,GDS and views,-9.0,-,9.3,0,0,5240.2,a4b4e4f,exchange outputs mended to 25 ps in the repair session while setup at SS keeps 60 ps: 38 BUFx2 on the lower row; 44980 cells; flat timing setup +0.7 ps SS hold +11.2 ps FF; insertion 466.9 ps SS; skew 38.0 ps
+top-sign-10,2026-12-21,eq_top,whole sign-off (stopped),-,-,-,-,0,-,a4b4e4f,on top-11 with the pending list read before the drc row was removed: drc found no judged marker and failed only on that stale row; stopped before its routing check for a fresh run on the same layout
+top-sign-11,2026-12-21,eq_top,whole sign-off,10.6,0.0,7.3,-,0,5240.2,a4b4e4f,SIGNOFF PASS on top-11: 29 checks pass; drc 0 judged markers in 209 of 1045 windows; routing 0 markers; drop 1.07% VDD 1.05% VSS; 272.6 mW; skew 39.7 ps; recorded
