@@ -86,7 +86,9 @@ top-synth: $(TOP_BUILD)/1_synth.v
 $(TOP_BUILD)/1_synth.v: private LIBS_SS += $(call top_macro_libs,SS)
 $(TOP_BUILD)/1_synth.v: private CELL_LEFS += $(TOP_MACRO_LEFS)
 
-$(TOP_BUILD)/stamps/synth: $(call top_tile_lib,SS) FORCE
+# Synthesis reads the tile's slow view and its abstract, and every
+# later stage all of its views, so the first step brings them all
+$(TOP_BUILD)/stamps/synth: $(TOP_TILE_LEF) $(foreach corner,SS TT FF,$(call top_tile_lib,$(corner))) FORCE
 	$(call stamp,$(TOP_RTL) $(TOP_FUNC_SDC) $(SYNTH_SCRIPT) $(call top_macro_libs,SS),$(call synth_words,eq_top) $(TOP_INC) $(LIBS_SS) $(TOP_MACRO_LEFS) $(SYNTH_DONT_USE))
 
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/stamps/synth
