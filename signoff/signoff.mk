@@ -36,6 +36,6 @@ signoff:
 	@status=0; \
 	for step in tile-signoff top-signoff top-views top-flat check-models check-reset check-vt check-pins \
 	        check-scan; do \
-	    $(MAKE) $$step || { echo "signoff: $$step failed"; status=1; }; \
+	    $(MAKE) -k $$step || { echo "signoff: $$step failed"; status=1; }; \
 	done; \
 	exit $$status
