@@ -29,3 +29,4 @@ top-10,2026-12-21,eq_top,GDS,0.7,-,1.4,0,0,-,-,exchange output nets kept out of 
 top-11,2026-12-21,eq_top,GDS and views,-9.0,-,9.3,0,0,5240.2,a4b4e4f,exchange outputs mended to 25 ps in the repair session while setup at SS keeps 60 ps: 38 BUFx2 on the lower row; 44980 cells; flat timing setup +0.7 ps SS hold +11.2 ps FF; insertion 466.9 ps SS; skew 38.0 ps
 top-sign-10,2026-12-21,eq_top,whole sign-off (stopped),-,-,-,-,0,-,a4b4e4f,on top-11 with the pending list read before the drc row was removed: drc found no judged marker and failed only on that stale row; stopped before its routing check for a fresh run on the same layout
 top-sign-11,2026-12-21,eq_top,whole sign-off,10.6,0.0,7.3,-,0,5240.2,a4b4e4f,SIGNOFF PASS on top-11: 29 checks pass; drc 0 judged markers in 209 of 1045 windows; routing 0 markers; drop 1.07% VDD 1.05% VSS; 272.6 mW; skew 39.7 ps; recorded
+signoff-clean-1,2026-12-21,both,make signoff from a clean clone,10.6,0.0,7.3,-,0,5240.2,a2f05d8,"tile built and whole sign-off PASS (DEF equal to tile-8); macro synthesis stopped on the missing abstract prerequisite at 648fcfb; continued at a2f05d8 in the same build: macro flow equal to top-11 byte for byte, whole sign-off PASS (30 checks), flat timing identical, own checks pass but the model comparison (two listed arcs)"

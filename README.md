@@ -130,9 +130,24 @@ counts as signed off.
 |---|---|
 | `make -k ci` | the test command: lock, design, bench, coverage and mutants at both levels, both levels' flow at full size through detailed routing with equivalence and early sign-off, and the own checks with their bad inputs |
 | `make all` | every result of both levels from the committed files |
-| `make signoff` | every level to GDS, the whole sign-off and the own checks |
+| `make signoff` | every level to GDS, the whole sign-off of each, the macro's views, flat timing and the own checks |
 | `make handoff` | GDS, LEF, Liberty, netlists, parasitics, SDCs, pin plan and clock latency report in `build/handoff/` |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
 `build/` holds every generated file. It can be a link to a folder
 elsewhere.
+
+Last `make signoff` from a clean clone, with an empty HOME: on commit
+`648fcfb` the tile was built and its whole sign-off gave SIGNOFF PASS
+(its DEF equal byte for byte to run `tile-8`), and then the macro's
+synthesis stopped because the tile's abstract was not yet among its
+prerequisites. Commit `a2f05d8` added it, and the remaining steps ran
+on in the same build: the macro's flow gave run `top-11` again (DEF and
+final netlist equal byte for byte), flat timing gave the same summary,
+and the reset, SLVT, pin and scan checks passed. The model comparison
+failed on its two listed arcs, and the macro's own comparison only ran
+once each step was made to run with `-k` (commit `db7def3`). The
+macro's whole sign-off in that build gave SIGNOFF PASS (30 checks,
+its figures equal to those recorded by `top-sign-11`), so `make signoff`
+fails only on the model comparison's two listed arcs.
+
