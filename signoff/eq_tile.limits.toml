@@ -30,3 +30,8 @@ name           = ["*"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.020]
+
+# Outline at the frozen RTL: 68% starting utilization (60.48 um square)
+[[goal]]
+figure = "die_area_um2"
+max    = 3660.0

@@ -103,3 +103,9 @@ load_ff   = 10.0
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min    = 16.0
+
+# Outline at the frozen RTL: sixteen 60.48 um tiles at 68% starting
+# utilization, 8.208 um channels, about 3:1 (549.504 x 188.190 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 103500.0
