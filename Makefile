@@ -47,6 +47,7 @@ include flow/eq_tile/eq_tile.mk
 
 -include scripts/checks.mk
 -include scripts/models.mk
+-include scripts/reference.mk
 
 # ================================================================
 # Sign-off

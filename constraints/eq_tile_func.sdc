@@ -57,7 +57,9 @@ set_load 10 $other_outputs
 # ================================================================
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+source constraints/port_reference.tcl
+source constraints/eq_tile_reference.tcl
+set outside [port_reference clk]
 
 # Samples, settings, tap access and reset come from registers of
 # the top, which takes one half of the period and leaves the other

@@ -50,7 +50,9 @@ set_load 10 [all_outputs]
 # ================================================================
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+source constraints/port_reference.tcl
+source constraints/eq_tile_reference.tcl
+set outside [port_reference clk]
 
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 3000 $inputs

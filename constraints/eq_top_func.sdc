@@ -84,7 +84,9 @@ set_load 5  $exchange_outputs
 # ================================================================
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+source constraints/port_reference.tcl
+source constraints/eq_top_reference.tcl
+set outside [port_reference clk]
 
 # Samples
 set sample_inputs [get_ports {smp_data* smp_mark* smp_sync}]
@@ -122,7 +124,7 @@ set_output_delay {*}$outside -min 0   $test_outputs
 # Port budgets against the mean arrival of aclk
 # ================================================================
 
-set axi_side [at_mean_arrival aclk]
+set axi_side [port_reference aclk]
 
 set axi_inputs [get_ports {s_axi_awaddr* s_axi_awprot* s_axi_awvalid
                             s_axi_wdata* s_axi_wstrb* s_axi_wvalid

@@ -67,8 +67,10 @@ set_load 10 [all_outputs]
 # ================================================================
 
 source /opt/signoff/sdc.tcl
-set outside  [at_mean_arrival clk]
-set axi_side [at_mean_arrival aclk]
+source constraints/port_reference.tcl
+source constraints/eq_top_reference.tcl
+set outside  [port_reference clk]
+set axi_side [port_reference aclk]
 
 # The tester drives both resets on the shift clock, so they are
 # timed as plain inputs here. Chain 35 holds the aclk flops and is

@@ -14,6 +14,8 @@ set path_count 50
 
 set checks {setup hold out_max out_min comb_max comb_min}
 
+source scripts/spef_names.tcl
+
 # ================================================================
 # Procedures
 # ================================================================
@@ -187,65 +189,6 @@ proc measure_arcs {} {
         }
     }
     return $arcs
-}
-
-# Names that the parasitics map to both a net and an instance
-proc shared_names {spef} {
-    set ids [dict create]
-    set nets [dict create]
-    set channel [open $spef]
-    while {[gets $channel line] >= 0} {
-        if {[regexp {^\*(\d+) (\S+)$} $line -> id name]} {
-            dict lappend ids $name $id
-        } elseif {[regexp {^\*D_NET \*(\d+) } $line -> id]} {
-            dict set nets $id 1
-        }
-    }
-    close $channel
-    set instances [dict create]
-    dict for {name list} $ids {
-        if {[llength $list] < 2} {
-            continue
-        }
-        foreach id $list {
-            if {![dict exists $nets $id]} {
-                dict set instances $id $name
-            }
-        }
-    }
-    return $instances
-}
-
-# Copies of a netlist and its parasitics in which the instances of
-# the shared names are renamed, and the list of the copies
-proc rename_instances {netlist spef instances prefix} {
-    set renamed [dict create]
-    dict for {id name} $instances {
-        dict set renamed $name ${name}_inst
-    }
-
-    set input [open $spef]
-    set output [open $prefix.spef w]
-    while {[gets $input line] >= 0} {
-        if {[regexp {^\*(\d+) (\S+)$} $line -> id name] && [dict exists $instances $id]} {
-            set line "*$id [dict get $renamed $name]"
-        }
-        puts $output $line
-    }
-    close $input
-    close $output
-
-    set input [open $netlist]
-    set output [open $prefix.v w]
-    while {[gets $input line] >= 0} {
-        if {[regexp {^(\s*\S+\s+)(\S+)(\s+\(.*)$} $line -> head name tail] && [dict exists $renamed $name]} {
-            set line "$head[dict get $renamed $name]$tail"
-        }
-        puts $output $line
-    }
-    close $input
-    close $output
-    return [list $prefix.v $prefix.spef]
 }
 
 proc print_rows {channel title rows} {

@@ -58,7 +58,7 @@ endif
 models_routed_inputs = $(MODELS_NETLISTS_$(1)) $(MODELS_SPEF_$(1)) \
                        $(foreach entry,$(MODELS_BLOCKS_$(1)),$(lastword $(subst =, ,$(entry)))) \
                        $(filter-out $(LIBS_$(2)) $(MODELS_SRAM_LIBS),$(call models_libs_$(1),$(2))) \
-                       $(MODELS_SDC_$(1)) $(MODELS_SCRIPT)
+                       $(MODELS_SDC_$(1)) $(MODELS_SCRIPT) scripts/spef_names.tcl
 
 models_view = $(BUILD)/$(1)/views/$(1)_$(2).lib
 

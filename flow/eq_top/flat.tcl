@@ -117,6 +117,7 @@ if {$case eq "pair"} {
     close $channel
     read_verilog $wrapper
     link_design eq_pair
+    run_hook timing_reports
 
     foreach copy {a b} {
         read_spef -path $copy $top_spef
@@ -161,6 +162,7 @@ if {$case eq "pair"} {
 }
 
 link_design $design
+run_hook timing_reports
 read_spef $top_spef
 foreach tile $tiles {
     read_spef -path $tile $::env(TILE_SPEF)
