@@ -1,18 +1,20 @@
 # ----------------------------------------------------------------
 # port_reference.tcl
-# Finds or checks the reference register of each clock's port budgets
+# Finds or checks the reference registers of the port budgets
 # ----------------------------------------------------------------
 
 # Reads the routed level with its parasitics at SS, TT and FF in one
 # session, hardened blocks and memories by their Liberty views, as
-# sign-off reads them, and the level's functional SDC.
+# sign-off reads them, and the level's functional SDC with the clock
+# tree built.
 #
-# ACTION=write takes, for each clock, the register whose clock arrival
-# lies nearest the mean arrival at every corner (the sign-off helper's
-# choice with all three corners loaded) and writes REFERENCE.
-# ACTION=check reads REFERENCE and fails when a named register lies
-# more than LIMIT ps from the mean at some corner, or is missing.
-# Both print each corner's mean and the register's offset from it.
+# ACTION=write takes, for each clock and corner, the register whose
+# clock arrival lies nearest that corner's mean arrival, as the sign-off
+# helper picks it in a session of that corner alone, and for sessions
+# with several corners the register whose largest offset from the
+# corners' means is least, and writes REFERENCE. ACTION=check reads REFERENCE and fails when a named
+# register is missing, or lies more than LIMIT ps further from the mean
+# at its corner than the nearest register does.
 
 set design    $::env(DESIGN)
 set action    $::env(ACTION)
@@ -26,6 +28,8 @@ foreach corner $corners {
         read_liberty -corner $corner $lib
     }
 }
+
+# Netlist and parasitics
 source scripts/spef_names.tcl
 set netlists $::env(NETLISTS)
 set spef $::env(SPEF)
@@ -49,61 +53,133 @@ foreach copy $copies {
 }
 
 set ::clock_tree_built 1
-if {$action eq "write"} {
-    set ::port_reference_choose 1
-} else {
+set ::port_reference_choose 1
+read_sdc $::env(SDC)
+if {$action eq "check"} {
     source $reference
 }
-read_sdc $::env(SDC)
 
-# Clocks whose budgets count from a register, in the order of the SDC
-set clocks {}
-foreach clock [all_clocks] {
-    lappend clocks [get_name $clock]
+# Registers of each clock. Memories and hardened blocks are no sinks
+# of the tree, as sign-off reads them by their LEF.
+set blocks {}
+foreach name $::env(BLOCKS) {
+    lappend blocks $name
 }
+set latencies [::clock_arrival::latencies $blocks]
 
 set failed 0
 set lines {}
-foreach clock $clocks {
-    lassign [::clock_arrival::measure $clock] name pins means
-    if {![dict size $means]} {
+foreach clock [all_clocks] {
+    set clock [get_name $clock]
+    if {![dict exists $latencies $clock]} {
         puts "port reference: FAIL, clock $clock reaches no register"
         set failed 1
         continue
     }
-    if {$action eq "write"} {
-        set words [at_mean_arrival $clock]
-        set pin [lindex $words [expr {[lsearch $words -reference_pin] + 1}]]
-    } else {
-        set pin [lindex [dict get [port_reference $clock] -reference_pin] 0]
-    }
-    set label [get_full_name $pin]
-    set key ""
-    dict for {candidate corner_times} $pins {
-        if {[get_full_name $candidate] eq $label} {
-            set key $candidate
+    set pins [dict get $latencies $clock]
+    set sums [dict create]
+    dict for {pin corner_times} $pins {
+        dict for {key time} $corner_times {
+            dict lappend sums $key $time
         }
     }
-    if {$key eq ""} {
-        puts "port reference: FAIL, $label is no register of clock $clock"
-        set failed 1
-        continue
+    set means [dict map {key values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+
+    # Rising arrival of each register at each corner
+    set arrivals [dict create]
+    dict for {pin -} $pins {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {[dict exists $rising $clock]} {
+            dict set arrivals [get_full_name $pin] [dict get $rising $clock]
+        }
     }
+
+    foreach corner $corners {
+        set key [lindex [lsearch -inline -all -glob [dict keys $means] $corner] 0]
+        if {$key eq ""} {
+            set key [lindex [dict keys $means] [lsearch $corners $corner]]
+        }
+        set mean [dict get $means $key]
+        set ranked {}
+        dict for {label times} $arrivals {
+            lappend ranked [list [expr {abs([dict get $times $key] - $mean)}] $label]
+        }
+        set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+        set label $nearest
+        if {$action eq "check"} {
+            if {![info exists ::port_reference_pin($clock,$corner)]} {
+                puts "port reference: FAIL, no register named for $clock at $corner"
+                set failed 1
+                continue
+            }
+            set label $::port_reference_pin($clock,$corner)
+        }
+        if {![dict exists $arrivals $label]} {
+            puts "port reference: FAIL, $label is no rising register of clock $clock"
+            set failed 1
+            continue
+        }
+        set offset [sta::time_sta_ui [expr {[dict get $arrivals $label $key] - $mean}]]
+        set best [sta::time_sta_ui [expr {[dict get $arrivals $nearest $key] - $mean}]]
+        puts [format "port reference: %-4s %-3s %s mean %.1f ps, offset %+.2f ps, nearest of %d registers %+.2f ps" \
+            $clock $corner $label [sta::time_sta_ui $mean] $offset [dict size $arrivals] $best]
+        if {abs($offset) - abs($best) > $limit} {
+            puts [format "port reference: FAIL, %s lies %.2f ps from the mean of %s at %s, %.2f ps beyond the nearest register" \
+                $label $offset $clock $corner [expr {abs($offset) - abs($best)}]]
+            set failed 1
+        }
+        lappend lines [format "# %s at %s: mean %.1f ps, offset %+.2f ps" $clock $corner \
+            [sta::time_sta_ui $mean] $offset]
+        lappend lines "set ::port_reference_pin($clock,$corner) {$label}"
+    }
+
+    # One register for sessions with several corners loaded: the one
+    # whose largest offset over the corners is least
+    set keys {}
+    foreach corner $corners {
+        set key [lindex [lsearch -inline -all -glob [dict keys $means] $corner] 0]
+        lappend keys [expr {$key eq "" ? [lindex [dict keys $means] [lsearch $corners $corner]] : $key}]
+    }
+    set ranked {}
+    dict for {label times} $arrivals {
+        set worst 0.0
+        foreach key $keys {
+            set worst [expr {max($worst, abs([dict get $times $key] - [dict get $means $key]))}]
+        }
+        lappend ranked [list $worst $label]
+    }
+    set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+    set label [lindex $nearest 1]
+    if {$action eq "check"} {
+        if {![info exists ::port_reference_pin($clock,ALL)]} {
+            puts "port reference: FAIL, no register named for $clock with several corners"
+            set failed 1
+            continue
+        }
+        set label $::port_reference_pin($clock,ALL)
+        if {![dict exists $arrivals $label]} {
+            puts "port reference: FAIL, $label is no rising register of clock $clock"
+            set failed 1
+            continue
+        }
+    }
+    set offsets {}
     set worst 0.0
-    set text ""
-    dict for {corner mean} $means {
-        set time [dict get $pins $key $corner]
-        set offset [sta::time_sta_ui [expr {$time - $mean}]]
-        append text [format "  %s mean %.1f ps, offset %+.2f ps" $corner [sta::time_sta_ui $mean] $offset]
+    foreach corner $corners key $keys {
+        set offset [sta::time_sta_ui [expr {[dict get $arrivals $label $key] - [dict get $means $key]}]]
+        lappend offsets [format "%s %+.2f ps" $corner $offset]
         set worst [expr {max($worst, abs($offset))}]
     }
-    puts [format "port reference: %-5s %s (%d registers)%s" $clock $label [dict size $pins] $text]
-    if {$worst > $limit} {
-        puts [format "port reference: FAIL, %s lies %.2f ps from the mean of %s, beyond %.1f ps" $label $worst $clock $limit]
+    set best [sta::time_sta_ui [lindex $nearest 0]]
+    puts [format "port reference: %-4s ALL %s offsets %s, least largest offset %.2f ps" \
+        $clock $label [join $offsets {, }] $best]
+    if {$worst - $best > $limit} {
+        puts [format "port reference: FAIL, %s lies up to %.2f ps from the means of %s, %.2f ps beyond the best register" \
+            $label $worst $clock [expr {$worst - $best}]]
         set failed 1
     }
-    lappend lines "# $clock:$text"
-    lappend lines "set ::port_reference_pin($clock) {$label}"
+    lappend lines [format "# %s with several corners: offsets %s" $clock [join $offsets {, }]]
+    lappend lines "set ::port_reference_pin($clock,ALL) {$label}"
 }
 
 if {$failed} {
@@ -111,10 +187,10 @@ if {$failed} {
 }
 if {$action eq "write"} {
     set channel [open $reference.new w]
-    puts $channel "# Generated by scripts/port_reference.tcl from $::env(SOURCE); do not edit."
-    puts $channel "# Reference register of each clock's port budgets at the level"
-    puts $channel "# $design: the register whose clock arrival lies nearest the mean"
-    puts $channel "# arrival at SS, TT and FF together, with its offset from the mean."
+    puts $channel "# Generated by scripts/port_reference.tcl (make port-reference) from $::env(SOURCE); do not edit."
+    puts $channel "# Reference register of each clock's port budgets at each corner of"
+    puts $channel "# $design: the register whose clock arrival lies nearest the corner's"
+    puts $channel "# mean arrival, with the mean and its offset from it."
     foreach line $lines {
         puts $channel $line
     }
@@ -122,6 +198,6 @@ if {$action eq "write"} {
     file rename -force $reference.new $reference
     puts "port reference: wrote $reference"
 } else {
-    puts "port reference: PASS, every named register within $limit ps of its clock's mean"
+    puts "port reference: PASS, every named register within $limit ps of the nearest to its clock's mean"
 }
 exit 0

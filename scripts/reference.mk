@@ -3,21 +3,26 @@
 # Reference registers of the port budgets
 # ----------------------------------------------------------------
 
-# A named register may lie this far from its clock's mean arrival at
-# any corner of a new layout before the check fails
-PORT_REFERENCE_LIMIT = 8
+# A named register may lie this much further from its clock's mean
+# arrival at its corner than the nearest register before the check
+# fails. Sign-off reads a register 2.2 ps from the mean as the mean,
+# and one 4.8 ps from it as a budget that is easier than the
+# specification's (run top13-timing).
+PORT_REFERENCE_LIMIT = 1
 
 PORT_REFERENCE_SCRIPT = scripts/port_reference.tcl
 
 # The macro reads its tiles and memories by their views, as sign-off
+reference_blocks_eq_tile =
+reference_blocks_eq_top  = fakeregfile_64x64 fakeram_256x64 eq_tile
 reference_views_eq_tile =
 reference_views_eq_top  = $(MODELS_SRAM_LIBS) $(MODELS_TILE_VIEWS)/eq_tile_$(1).lib
 
 # $(call port_reference_run,LEVEL,ACTION,LOG)
 port_reference_run = DESIGN=$(1) ACTION=$(2) REFERENCE=constraints/$(1)_reference.tcl \
-    LIMIT=$(PORT_REFERENCE_LIMIT) SOURCE='$(BUILD)/$(1)/6_final.v with its parasitics' \
+    LIMIT=$(PORT_REFERENCE_LIMIT) SOURCE='the routed $(1) of run $(PORT_REFERENCE_RUN)' \
     SDC=constraints/$(1)_func.sdc NETLISTS='$(BUILD)/$(1)/6_final.v' SPEF=$(BUILD)/$(1)/6_final.spef \
-    WORK=$(BUILD)/$(1)/reference \
+    WORK=$(BUILD)/$(1)/reference BLOCKS='$(reference_blocks_$(1))' \
     LIBS_SS='$(LIBS_SS)' LIBS_TT='$(LIBS_TT)' LIBS_FF='$(LIBS_FF)' \
     VIEWS_SS='$(call reference_views_$(1),SS)' VIEWS_TT='$(call reference_views_$(1),TT)' \
     VIEWS_FF='$(call reference_views_$(1),FF)' \
@@ -30,6 +35,7 @@ port_reference_run = DESIGN=$(1) ACTION=$(2) REFERENCE=constraints/$(1)_referenc
 # Writes constraints/<level>_reference.tcl from the routed levels in
 # the build. The file is committed; run only to name new registers.
 port-reference:
+	@[ -n "$(PORT_REFERENCE_RUN)" ] || { echo "port reference: name the run of the build, PORT_REFERENCE_RUN=..."; exit 1; }
 	@mkdir -p $(BUILD)/eq_tile/reports $(BUILD)/eq_top/reports
 	@$(call port_reference_run,eq_tile,write,$(BUILD)/eq_tile/reports/reference_write.log)
 	@$(call port_reference_run,eq_top,write,$(BUILD)/eq_top/reports/reference_write.log)

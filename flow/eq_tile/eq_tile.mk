@@ -9,9 +9,10 @@ TILE_INC  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 TILE_FUNC_SDC  = constraints/eq_tile_func.sdc
 TILE_SHIFT_SDC = constraints/eq_tile_shift.sdc
-TILE_HOOKS     = floorplan pdn scan place clock global_route route fill eco final
+TILE_HOOKS     = floorplan pdn scan place clock global_route route fill eco final timing_reports
 TILE_SETUP     = flow/eq_tile/setup.tcl flow/lib/flow.tcl flow/lib/scan.tcl flow/lib/asap7.tcl \
-                 flow/lib/asap7.mk $(wildcard $(TILE_HOOKS:%=$(FLOW_HOOKS)/%.tcl))
+                 flow/lib/asap7.mk $(wildcard $(TILE_HOOKS:%=$(FLOW_HOOKS)/%.tcl)) \
+                 constraints/port_reference.tcl constraints/eq_tile_reference.tcl
 TILE_WORDS     = $(PNR_VERSION) threads=$(THREADS)
 TILE_CORNERS   = ss tt ff
 TILE_MODES     = func shift

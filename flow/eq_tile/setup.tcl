@@ -102,8 +102,9 @@ set exchange_mend_limit 3
 
 # Between tiles the receiver pads its own inputs, and at the macro
 # edge the port buffer and its wire add 10 ps or more at FF, so the
-# exchange outputs keep half the hold margin
-set exchange_hold_margin 5
+# exchange outputs keep less than the hold margin. The routed result
+# reads up to 2.5 ps below the repair session (run tile-11).
+set exchange_hold_margin 8
 
 # Nets from the exchange output registers to their port buffers
 proc exchange_output_nets {} {

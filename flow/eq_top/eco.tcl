@@ -94,5 +94,6 @@ check_placement
 
 top_wires routed
 top_report_scenes 6_eco_trim
+report_port_slacks [report_file 6_eco_ports.tab] [get_ports $exchange_ports] $repair_corners
 
 save_stage 6_1_eco

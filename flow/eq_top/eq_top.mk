@@ -15,7 +15,8 @@ TOP_INC      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("
 TOP_FUNC_SDC  = constraints/eq_top_func.sdc
 TOP_SHIFT_SDC = constraints/eq_top_shift.sdc
 TOP_SETUP     = flow/eq_top/setup.tcl flow/eq_top/top.tcl flow/lib/flow.tcl flow/lib/scan.tcl \
-                flow/lib/asap7.tcl flow/lib/asap7.mk $(wildcard $(FLOW_HOOKS)/*.tcl)
+                flow/lib/asap7.tcl flow/lib/asap7.mk $(wildcard $(FLOW_HOOKS)/*.tcl) \
+                constraints/port_reference.tcl constraints/eq_top_reference.tcl
 TOP_WORDS     = $(PNR_VERSION) threads=$(THREADS)
 TOP_CORNERS   = ss tt ff
 TOP_MODES     = func shift

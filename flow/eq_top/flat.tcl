@@ -8,6 +8,7 @@ source flow/eq_top/setup.tcl
 set case $::env(FLAT_CASE)
 set corner $::env(CORNER)
 set name [string tolower $corner]
+set ::port_reference_corner $corner
 set top_netlist [stage_file 6_final v]
 set top_spef [stage_file 6_final spef]
 
@@ -191,6 +192,7 @@ if {$mode ne "func"} {
     close $channel
     exit
 }
+report_port_slacks [report_file flat_${mode}_$name.ports.tab] [get_ports $exchange_ports] $corner
 
 # ================================================================
 # Clock at every register

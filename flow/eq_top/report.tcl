@@ -15,3 +15,6 @@ top_wires $wires
 read_sdc [set ${mode}_sdc]
 top_wires $wires
 report_stage_timing $::env(REPORT)
+if {$mode eq "func"} {
+    report_port_slacks [report_file $::env(REPORT).ports.tab] [get_ports $exchange_ports] $corner
+}

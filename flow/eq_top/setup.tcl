@@ -184,17 +184,16 @@ set hold_margin 10
 set exchange_hold_buffer BUFx2_ASAP7_75t_R
 set exchange_hold_limit  4
 
-# Hold on the exchange outputs is mended in the repair session, which
-# has SS and FF loaded and so takes another reference register for the
-# port budgets than a session of one corner does. The two registers
-# sit on different branches of the tree, and their common path with a
-# tile differs: xl_dout[21] read 12.1 ps of hold at FF in the repair
-# session, 1.4 ps in the final report at FF alone and -1.6 ps in flat
-# timing (run top-10). The outputs are mended to 25 ps in the repair
-# session, and only while their setup at SS keeps 60 ps, which leaves
-# twice the setup margin after one BUFx2 (about 36 ps at SS).
+# Hold on the exchange outputs is mended in the repair session, one
+# BUFx2 at a time ahead of the port buffer, to 25 ps at FF, while their
+# setup at SS keeps 40 ps. One BUFx2 costs about 24 ps of setup at SS.
+# The right-edge outputs read about 55 ps of setup and 6 ps of hold
+# (run top-12), which a floor of 60 ps left unmended.
 set exchange_output_hold_margin 25
-set exchange_output_setup_floor 60
+set exchange_output_setup_floor 40
+
+# Ports whose slack each timer reports port by port
+set exchange_ports {xl_dout* xr_dout* xl_din* xr_din*}
 
 # ================================================================
 # Routing and fill

@@ -57,8 +57,12 @@ proc set_wire_values {} {
     }
 }
 
+# The port budgets count from the reference register of the corner,
+# or of all corners where several are loaded
+# (constraints/port_reference.tcl)
 proc open_stage {stage {corners SS}} {
     set_thread_count $::env(THREADS)
+    set ::port_reference_corner [expr {[llength $corners] > 1 ? "ALL" : [lindex $corners 0]}]
     read_corners $corners
     read_db [stage_file $stage odb]
     set_wire_values
@@ -220,6 +224,30 @@ proc report_corner_timing {prefix corners} {
     close $channel
     report_check_types -max_slew -max_capacitance -max_fanout -violators \
         > [report_file $prefix.electrical.rpt]
+}
+
+# Setup and hold slack of each port at each corner loaded, one line a
+# port and corner, so that the timers of the project can be compared
+# port by port. A session of one corner passes its name alone.
+proc report_port_slacks {file_name ports corners} {
+    set channel [open $file_name w]
+    puts $channel [format "%-16s %-6s %10s %10s" port corner setup hold]
+    set options {}
+    foreach port [lsort -dictionary [lmap port $ports {get_full_name $port}]] {
+        foreach corner $corners {
+            if {[llength $corners] > 1} {
+                set options [list -corner $corner]
+            }
+            set side [expr {[get_property [get_ports $port] direction] eq "input" ? "-from" : "-to"}]
+            set values {}
+            foreach delay {max min} {
+                set path [lindex [find_timing_paths $side [get_ports $port] -path_delay $delay {*}$options] 0]
+                lappend values [expr {$path eq "" ? "-" : [format %.1f [get_property $path slack]]}]
+            }
+            puts $channel [format "%-16s %-6s %10s %10s" $port $corner {*}$values]
+        }
+    }
+    close $channel
 }
 
 # Mean of the early and late arrival of the rising clock at a pin
