@@ -45,7 +45,19 @@ read_sdc $::env(SDC)
 # Slack of each port
 # ================================================================
 
-# A port that no check reaches reads INF
+# A port held by case analysis, or one that reaches no register, keeps
+# an arrival without a required time, which the timer reads as a slack.
+# Such a port reads INF, as does one that no check reaches.
+proc untimed {port} {
+    if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}} {
+        return 1
+    }
+    if {[get_property $port direction] eq "input"} {
+        return [expr {![llength [get_fanout -from $port -endpoints_only -flat]]}]
+    }
+    return [expr {![llength [get_fanin -to $port -startpoints_only -flat]]}]
+}
+
 proc slack_text {value} {
     if {$value eq "" || $value eq "INF" || abs($value) > 1e20} {
         return INF
@@ -58,9 +70,12 @@ puts $channel "# sdc $::env(SDC)"
 puts $channel "# corner $::env(CORNER)"
 set count 0
 foreach port [concat [all_inputs] [all_outputs]] {
-    set values {}
-    foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
-        lappend values [slack_text [get_property $port $property]]
+    set values {INF INF INF INF}
+    if {![untimed $port]} {
+        set values {}
+        foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+            lappend values [slack_text [get_property $port $property]]
+        }
     }
     puts $channel [format "%-24s %-6s %12s %12s %12s %12s" [get_full_name $port] \
         [get_property $port direction] {*}$values]
