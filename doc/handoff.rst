@@ -19,21 +19,21 @@ copies of the hardened tile ``eq_tile`` (``u_tile_x0`` to ``u_tile_x7`` and
 
 .. table:: Hand-off files
 
-   ==============================  ==============================================
-   File                            Contents
-   ==============================  ==============================================
-   ``eq_top.gds``                  final layout with the tiles and fill merged
-   ``eq_top.lef``                  abstract: outline, pins, obstructions, supply
-   ``eq_top_SS.lib`` and TT, FF    timing views, one per corner
-   ``eq_top.v``, ``eq_top.spef``   routed macro and its parasitics
-   ``eq_tile.v``, ``eq_tile.spef`` routed tile and its parasitics
-   ``eq_top_func.sdc``             stand-alone constraints, functional mode
-   ``eq_top_shift.sdc``            stand-alone constraints, scan shift
-   ``eq_top_pins.csv``             pin plan with clocks and budgets
-   ``eq_top_clock_latency.txt``    clock insertion per corner and clock
-   ``README.rst``                  this note
-   ``MANIFEST``                    size, SHA-256 and writing commit of each file
-   ==============================  ==============================================
+   ================================  ==============================================
+   File                              Contents
+   ================================  ==============================================
+   ``eq_top.gds``                    final layout with the tiles and fill merged
+   ``eq_top.lef``                    abstract: outline, pins, obstructions, supply
+   ``eq_top_SS.lib`` and TT, FF      timing views, one per corner
+   ``eq_top.v``, ``eq_top.spef``     routed macro and its parasitics
+   ``eq_tile.v``, ``eq_tile.spef``   routed tile and its parasitics
+   ``eq_top_func.sdc``               stand-alone constraints, functional mode
+   ``eq_top_shift.sdc``              stand-alone constraints, scan shift
+   ``eq_top_pins.csv``               pin plan with clocks and budgets
+   ``eq_top_clock_latency.txt``      clock insertion per corner and clock
+   ``README.rst``                    this note
+   ``MANIFEST``                      size, SHA-256 and writing commit of each file
+   ================================  ==============================================
 
 Each file is copied or derived from the build as it stands. A source that
 is missing, or older than the database it was written from, stops the
