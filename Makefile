@@ -70,7 +70,8 @@ include flow/handoff.mk
 # checks, and the project's own checks with their bad inputs.
 ci: function tile-ci tile tile-check-fault tile-early top-ci top-views \
     check-reset check-vt check-pins check-scan \
-    check-reset-bad check-vt-bad check-pins-bad check-scan-bad check-models-bad
+    check-reset-bad check-vt-bad check-pins-bad check-scan-bad check-models-bad \
+    check-reference-tile check-reference-bad
 
 clean:
 	rm -rf $(BUILD)/eq_tile $(BUILD)/eq_top

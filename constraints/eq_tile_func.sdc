@@ -59,6 +59,7 @@ set_load 10 $other_outputs
 source /opt/signoff/sdc.tcl
 source constraints/port_reference.tcl
 source constraints/eq_tile_reference.tcl
+source constraints/eq_tile_reference_corners.tcl
 set outside [port_reference clk]
 
 # Samples, settings, tap access and reset come from registers of

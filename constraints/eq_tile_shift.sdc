@@ -52,6 +52,7 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 source constraints/port_reference.tcl
 source constraints/eq_tile_reference.tcl
+source constraints/eq_tile_reference_corners.tcl
 set outside [port_reference clk]
 
 set inputs [all_inputs -no_clocks]

@@ -86,6 +86,7 @@ set_load 5  $exchange_outputs
 source /opt/signoff/sdc.tcl
 source constraints/port_reference.tcl
 source constraints/eq_top_reference.tcl
+source constraints/eq_top_reference_corners.tcl
 set outside [port_reference clk]
 
 # Samples

@@ -69,6 +69,7 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 source constraints/port_reference.tcl
 source constraints/eq_top_reference.tcl
+source constraints/eq_top_reference_corners.tcl
 set outside  [port_reference clk]
 set axi_side [port_reference aclk]
 

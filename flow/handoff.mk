@@ -32,7 +32,7 @@ HANDOFF_FILES = $(HANDOFF)/eq_top.gds \
                 $(HANDOFF)/eq_tile.v \
                 $(HANDOFF)/eq_tile.spef \
                 $(HANDOFF)/README.rst \
-                $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/eq_top_$(mode).sdc) \
+                $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/eq_top_$(mode)_$(corner).sdc)) \
                 $(HANDOFF)/eq_top_pins.csv \
                 $(HANDOFF)/eq_top_clock_latency.txt
 
@@ -112,24 +112,30 @@ $(HANDOFF)/README.rst: doc/handoff.rst
 HANDOFF_SDC_INPUTS = constraints/port_reference.tcl constraints/eq_top_reference.tcl \
                      /opt/signoff/sdc.tcl scripts/handoff_sdc.tcl
 
-$(HANDOFF)/eq_top_%.sdc: constraints/eq_top_%.sdc FORCE
+# One file a mode and corner, named eq_top_<mode>_<corner>.sdc
+handoff_sdc_mode   = $(word 1,$(subst _, ,$(1)))
+handoff_sdc_corner = $(word 2,$(subst _, ,$(1)))
+
+$(HANDOFF)/eq_top_%.sdc: constraints/eq_top_func.sdc constraints/eq_top_shift.sdc FORCE
 	@$(call handoff_source,$(HANDOFF_TOP)/6_final.v,$(HANDOFF_TOP_DB))
-	@$(call handoff_source,$(call handoff_tile_lib,SS),$(HANDOFF_TILE_DB))
-	@if ! $(call handoff_current,$< $(HANDOFF_SDC_INPUTS) $(HANDOFF_TOP)/6_final.v $(call handoff_tile_lib,SS)); then \
+	@$(call handoff_source,$(call handoff_tile_lib,$(call handoff_sdc_corner,$*)),$(HANDOFF_TILE_DB))
+	@if ! $(call handoff_current,constraints/eq_top_$(call handoff_sdc_mode,$*).sdc $(HANDOFF_SDC_INPUTS) \
+	        $(HANDOFF_TOP)/6_final.v $(call handoff_tile_lib,$(call handoff_sdc_corner,$*))); then \
 	    echo "handoff: $@"; mkdir -p $(@D) $(HANDOFF_WORK); \
-	    MODE=$* SDC=$< OUTPUT=$@.new NETLIST=$(HANDOFF_TOP)/6_final.v \
-	        LIBS='$(LIBS_SS) $(HANDOFF_SRAM_LIBS) $(call handoff_tile_lib,SS)' \
+	    MODE=$(call handoff_sdc_mode,$*) CORNER=$(call handoff_sdc_corner,$*) \
+	        SDC=constraints/eq_top_$(call handoff_sdc_mode,$*).sdc OUTPUT=$@.new NETLIST=$(HANDOFF_TOP)/6_final.v \
+	        LIBS='$(LIBS_$(call handoff_sdc_corner,$*)) $(HANDOFF_SRAM_LIBS) $(call handoff_tile_lib,$(call handoff_sdc_corner,$*))' \
 	        $(HANDOFF_TIMER) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
-	    || { rm -f $@.new; tail -5 $(HANDOFF_WORK)/sdc_$*.log; echo "handoff: FAIL, no SDC from $<"; exit 1; }; \
+	    || { rm -f $@.new; tail -5 $(HANDOFF_WORK)/sdc_$*.log; echo "handoff: FAIL, no SDC for $*"; exit 1; }; \
 	    mv $@.new $@ && $(handoff_commit); fi
 
 # ================================================================
 # Pin plan
 # ================================================================
 
-$(HANDOFF)/eq_top_pins.csv: $(HANDOFF)/eq_top.lef $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/eq_top_$(mode).sdc) \
+$(HANDOFF)/eq_top_pins.csv: $(HANDOFF)/eq_top.lef $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/eq_top_$(mode)_SS.sdc) \
                             scripts/pin_plan.py
-	@python3 scripts/pin_plan.py $< --macro eq_top $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF)/eq_top_$(mode).sdc) \
+	@python3 scripts/pin_plan.py $< --macro eq_top $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF)/eq_top_$(mode)_SS.sdc) \
 	    --output $@.new && mv $@.new $@ && $(handoff_commit)
 
 # ================================================================
@@ -139,25 +145,26 @@ $(HANDOFF)/eq_top_pins.csv: $(HANDOFF)/eq_top.lef $(foreach mode,$(HANDOFF_MODES
 # Flat timing of the macro with every tile's routed netlist and
 # parasitics, one session a corner
 HANDOFF_CLOCK_INPUTS = $(HANDOFF_TOP)/6_final.v $(HANDOFF_TOP)/6_final.spef $(HANDOFF_TILE_NETLIST) $(HANDOFF_TILE_SPEF) \
-                       $(HANDOFF)/eq_top_func.sdc constraints/eq_top_reference.tcl scripts/handoff_clock.tcl \
+                       $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/eq_top_func_$(corner).sdc) \
+                       constraints/eq_top_reference.tcl scripts/handoff_clock.tcl \
                        scripts/spef_names.tcl
 HANDOFF_CLOCK_ROWS   = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/clock_$(corner).rows)
 
-$(HANDOFF_WORK)/clock_%.rows: $(HANDOFF)/eq_top_func.sdc FORCE
+$(HANDOFF_WORK)/clock_%.rows: $(HANDOFF)/eq_top_func_%.sdc FORCE
 	@$(call handoff_source,$(HANDOFF_TOP)/6_final.v,$(HANDOFF_TOP_DB))
 	@$(call handoff_source,$(HANDOFF_TOP)/6_final.spef,$(HANDOFF_TOP_DB))
 	@$(call handoff_source,$(HANDOFF_TILE_NETLIST),$(HANDOFF_TILE_DB))
 	@$(call handoff_source,$(HANDOFF_TILE_SPEF),$(HANDOFF_TILE_DB))
 	@if ! $(call handoff_current,$(HANDOFF_CLOCK_INPUTS)); then \
 	    echo "handoff: flat clock arrivals at $*"; mkdir -p $(@D); rm -f $@; \
-	    CORNER=$* ROWS=$@ LIBS='$(LIBS_$*) $(HANDOFF_SRAM_LIBS)' SDC=$(HANDOFF)/eq_top_func.sdc \
+	    CORNER=$* ROWS=$@ LIBS='$(LIBS_$*) $(HANDOFF_SRAM_LIBS)' SDC=$(HANDOFF)/eq_top_func_$*.sdc \
 	        NETLIST=$(HANDOFF_TOP)/6_final.v SPEF=$(HANDOFF_TOP)/6_final.spef \
 	        TILE_NETLIST=$(HANDOFF_TILE_NETLIST) TILE_SPEF=$(HANDOFF_TILE_SPEF) \
 	        $(HANDOFF_TIMER) scripts/handoff_clock.tcl > $(HANDOFF_WORK)/clock_$*.log 2>&1 \
 	    || { tail -5 $(HANDOFF_WORK)/clock_$*.log; echo "handoff: FAIL, no clock arrivals at $*"; exit 1; }; fi
 
 $(HANDOFF)/eq_top_clock_latency.txt: $(HANDOFF_CLOCK_ROWS)
-	@CORNER=ALL ROWS_FILES='$^' REPORT=$@.new SDC=$(HANDOFF)/eq_top_func.sdc NETLIST=$(HANDOFF_TOP)/6_final.v \
+	@CORNER=ALL ROWS_FILES='$^' REPORT=$@.new SDC=$(HANDOFF)/eq_top_func_SS.sdc NETLIST=$(HANDOFF_TOP)/6_final.v \
 	    $(HANDOFF_TIMER) scripts/handoff_clock.tcl > $(HANDOFF_WORK)/clock_report.log 2>&1 \
 	    || { rm -f $@.new; cat $(HANDOFF_WORK)/clock_report.log; echo "handoff: FAIL, no clock latency report"; exit 1; }
 	@mv $@.new $@ && $(handoff_commit); echo "handoff: $@"
@@ -229,9 +236,9 @@ $(HANDOFF_SDC_CHECK)/project_%.txt: constraints/eq_top_func.sdc constraints/eq_t
 	@mkdir -p $(@D); rm -f $@
 	@$(call handoff_slack,constraints/eq_top_$(word 1,$(subst _, ,$*)).sdc,$(word 2,$(subst _, ,$*)),$@)
 
-$(HANDOFF_SDC_CHECK)/handoff_%.txt: $(HANDOFF)/eq_top_func.sdc $(HANDOFF)/eq_top_shift.sdc FORCE
+$(HANDOFF_SDC_CHECK)/handoff_%.txt: $(HANDOFF)/eq_top_%.sdc FORCE
 	@mkdir -p $(@D); rm -f $@
-	@$(call handoff_slack,$(HANDOFF)/eq_top_$(word 1,$(subst _, ,$*)).sdc,$(word 2,$(subst _, ,$*)),$@)
+	@$(call handoff_slack,$<,$(word 2,$(subst _, ,$*)),$@)
 
 HANDOFF_SDC_CASES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(mode)_$(corner)))
 
@@ -248,9 +255,9 @@ handoff-check-sdc: $(foreach case,$(HANDOFF_SDC_CASES),$(HANDOFF_SDC_CHECK)/proj
 HANDOFF_SDC_BAD      = $(HANDOFF_SDC_CHECK)/bad
 HANDOFF_SDC_BAD_PORT = xr_dout[5]
 
-handoff-check-sdc-bad: $(HANDOFF_SDC_CHECK)/project_func_SS.txt $(HANDOFF)/eq_top_func.sdc
+handoff-check-sdc-bad: $(HANDOFF_SDC_CHECK)/project_func_SS.txt $(HANDOFF)/eq_top_func_SS.sdc
 	@mkdir -p $(HANDOFF_SDC_BAD)
-	@python3 scripts/sdc_budget_change.py $(HANDOFF)/eq_top_func.sdc --port '$(HANDOFF_SDC_BAD_PORT)' \
+	@python3 scripts/sdc_budget_change.py $(HANDOFF)/eq_top_func_SS.sdc --port '$(HANDOFF_SDC_BAD_PORT)' \
 	    --command set_output_delay --side max --change 10 --output $(HANDOFF_SDC_BAD)/eq_top_func.sdc
 	@$(call handoff_slack,$(HANDOFF_SDC_BAD)/eq_top_func.sdc,SS,$(HANDOFF_SDC_BAD)/handoff_func_SS.txt)
 	@python3 scripts/compare_port_slack.py $< $(HANDOFF_SDC_BAD)/handoff_func_SS.txt --limit $(HANDOFF_SDC_LIMIT) \

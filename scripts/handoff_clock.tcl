@@ -68,9 +68,12 @@ if {$corner eq "ALL"} {
     puts $channel "Insertion delay for balancing the copies"
     puts $channel ""
     puts $channel "The chip balances the four copies on the clk arrival at the clk reference"
-    puts $channel "register, $::port_reference_pin(clk),"
-    puts $channel "because every clk port budget of the macro counts from that pin. It lies"
-    puts $channel "within a few ps of the mean over every register."
+    puts $channel "register of each corner, the register nearest the mean arrival over the"
+    puts $channel "macro's own registers at that corner, because every clk port budget of"
+    puts $channel "the macro counts from that pin:"
+    foreach {row_corner value} $balance {
+        puts $channel [format "  %-6s %s" $row_corner $::port_reference_pin(clk,$row_corner)]
+    }
     puts $channel ""
     foreach {row_corner value} $balance {
         puts $channel [format "  %-6s %8.1f" $row_corner $value]
@@ -188,7 +191,7 @@ foreach clock [all_clocks] {
         set ends [get_fanout -from [get_ports $inputs] -endpoints_only -flat]
         lappend groups "$side exchange" [dict values [registers_of [concat $starts $ends] $registers]]
     }
-    lappend groups reference [get_pins $::port_reference_pin($name)]
+    lappend groups reference [get_pins $::port_reference_pin($name,$corner)]
 
     foreach {group pins} $groups {
         if {![llength $pins]} {

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------
 
 set mode   $::env(MODE)
+set corner $::env(CORNER)
 set sdc    $::env(SDC)
 set output $::env(OUTPUT)
 
@@ -24,16 +25,17 @@ link_design eq_top
 # Port drivers stay in, as in the macro's own sign-off
 unset -nocomplain ::env(NO_PORT_DRIVERS)
 set ::clock_tree_built 1
+set ::port_reference_corner $corner
 read_sdc $sdc
 
 set references {}
 foreach clock [all_clocks] {
     set name [get_name $clock]
-    if {![info exists ::port_reference_pin($name)]} {
-        puts "handoff sdc: FAIL, $sdc names no reference register for $name"
+    if {![info exists ::port_reference_pin($name,$corner)]} {
+        puts "handoff sdc: FAIL, $sdc names no reference register for $name at $corner"
         exit 1
     }
-    lappend references $name $::port_reference_pin($name)
+    lappend references $name $::port_reference_pin($name,$corner)
 }
 
 file mkdir [file dirname $output]
@@ -47,7 +49,7 @@ write_sdc -no_timestamp -digits 4 $body
 set lines [list \
     "# ----------------------------------------------------------------" \
     "# [file tail $output]" \
-    "# Stand-alone constraints of eq_top, mode $mode" \
+    "# Stand-alone constraints of eq_top, mode $mode at $corner" \
     "# ----------------------------------------------------------------" \
     "#" \
     "# Written by OpenSTA's write_sdc after reading $sdc" \
@@ -57,7 +59,9 @@ set lines [list \
     "#" \
     "# The port budgets count from the clock pin of one reference register" \
     "# per clock, whose arrival lies nearest the mean clock arrival over the" \
-    "# macro's registers at SS, TT and FF:" \
+    "# macro's registers at $corner. Each corner has a file of its own, since" \
+    "# the register nearest the mean differs between corners. The registers" \
+    "# at $corner are:" \
     "#"]
 foreach {name pin} $references {
     lappend lines [format "#   %-5s %s" $name $pin]

@@ -10,11 +10,15 @@
 #
 # ACTION=write takes, for each clock and corner, the register whose
 # clock arrival lies nearest that corner's mean arrival, as the sign-off
-# helper picks it in a session of that corner alone, and for sessions
-# with several corners the register whose largest offset from the
-# corners' means is least, and writes REFERENCE. ACTION=check reads REFERENCE and fails when a named
-# register is missing, or lies more than LIMIT ps further from the mean
-# at its corner than the nearest register does.
+# helper picks it in a session of that corner alone, and writes
+# REFERENCE_CORNERS. With WRITE_ALL it also writes REFERENCE, the
+# register whose largest offset from the corners' means is least, from
+# which the layout stages count. ACTION=check fails when a register
+# named in REFERENCE_CORNERS is missing, or lies more than LIMIT ps
+# further from the mean at its corner than the nearest register does.
+#
+# SPEF_<corner>, where given, are sign-off's own parasitics of the
+# layout, whose clock arrivals differ from the flow's by 1 to 2 ps.
 
 set design    $::env(DESIGN)
 set action    $::env(ACTION)
@@ -46,7 +50,22 @@ foreach netlist $netlists {
 }
 link_design $design
 foreach corner $corners {
-    read_spef -corner $corner $spef
+    if {[info exists ::env(SPEF_$corner)] && $::env(SPEF_$corner) ne ""} {
+        set corner_copies {}
+        set corner_spef $::env(SPEF_$corner)
+        set corner_instances [shared_names $corner_spef]
+        if {[dict size $corner_instances]} {
+            set corner_copies [rename_instances [lindex $::env(NETLISTS) end] $corner_spef $corner_instances \
+                [file join $::env(WORK) ${design}_$corner]]
+            set corner_spef [lindex $corner_copies 1]
+        }
+        read_spef -corner $corner $corner_spef
+        foreach copy $corner_copies {
+            file delete $copy
+        }
+    } else {
+        read_spef -corner $corner $spef
+    }
 }
 foreach copy $copies {
     file delete $copy
@@ -57,6 +76,7 @@ set ::port_reference_choose 1
 read_sdc $::env(SDC)
 if {$action eq "check"} {
     source $reference
+    source $::env(REFERENCE_CORNERS)
 }
 
 # Registers of each clock. Memories and hardened blocks are no sinks
@@ -69,6 +89,7 @@ set latencies [::clock_arrival::latencies $blocks]
 
 set failed 0
 set lines {}
+set all_lines {}
 foreach clock [all_clocks] {
     set clock [get_name $clock]
     if {![dict exists $latencies $clock]} {
@@ -104,7 +125,9 @@ foreach clock [all_clocks] {
         dict for {label times} $arrivals {
             lappend ranked [list [expr {abs([dict get $times $key] - $mean)}] $label]
         }
-        set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 1]
+        set sorted [lsort -real -index 0 [lsort -index 1 $ranked]]
+        set nearest [lindex $sorted 0 1]
+        set farthest [lindex $sorted end]
         set label $nearest
         if {$action eq "check"} {
             if {![info exists ::port_reference_pin($clock,$corner)]} {
@@ -123,6 +146,8 @@ foreach clock [all_clocks] {
         set best [sta::time_sta_ui [expr {[dict get $arrivals $nearest $key] - $mean}]]
         puts [format "port reference: %-4s %-3s %s mean %.1f ps, offset %+.2f ps, nearest of %d registers %+.2f ps" \
             $clock $corner $label [sta::time_sta_ui $mean] $offset [dict size $arrivals] $best]
+        puts [format "port reference: %-4s %-3s farthest %s, %.2f ps" $clock $corner [lindex $farthest 1] \
+            [sta::time_sta_ui [lindex $farthest 0]]]
         if {abs($offset) - abs($best) > $limit} {
             puts [format "port reference: FAIL, %s lies %.2f ps from the mean of %s at %s, %.2f ps beyond the nearest register" \
                 $label $offset $clock $corner [expr {abs($offset) - abs($best)}]]
@@ -150,7 +175,7 @@ foreach clock [all_clocks] {
     }
     set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
     set label [lindex $nearest 1]
-    if {$action eq "check"} {
+    if {$action eq "check" || !([info exists ::env(WRITE_ALL)] && $::env(WRITE_ALL))} {
         if {![info exists ::port_reference_pin($clock,ALL)]} {
             puts "port reference: FAIL, no register named for $clock with several corners"
             set failed 1
@@ -173,30 +198,37 @@ foreach clock [all_clocks] {
     set best [sta::time_sta_ui [lindex $nearest 0]]
     puts [format "port reference: %-4s ALL %s offsets %s, least largest offset %.2f ps" \
         $clock $label [join $offsets {, }] $best]
-    if {$worst - $best > $limit} {
-        puts [format "port reference: FAIL, %s lies up to %.2f ps from the means of %s, %.2f ps beyond the best register" \
-            $label $worst $clock [expr {$worst - $best}]]
-        set failed 1
-    }
-    lappend lines [format "# %s with several corners: offsets %s" $clock [join $offsets {, }]]
-    lappend lines "set ::port_reference_pin($clock,ALL) {$label}"
+    lappend all_lines [format "# %s with several corners: offsets %s" $clock [join $offsets {, }]]
+    lappend all_lines "set ::port_reference_pin($clock,ALL) {$label}"
 }
 
 if {$failed} {
     exit 1
 }
 if {$action eq "write"} {
-    set channel [open $reference.new w]
-    puts $channel "# Generated by scripts/port_reference.tcl (make port-reference) from $::env(SOURCE); do not edit."
-    puts $channel "# Reference register of each clock's port budgets at each corner of"
-    puts $channel "# $design: the register whose clock arrival lies nearest the corner's"
-    puts $channel "# mean arrival, with the mean and its offset from it."
-    foreach line $lines {
-        puts $channel $line
+    set files [list $::env(REFERENCE_CORNERS) $lines]
+    if {[info exists ::env(WRITE_ALL)] && $::env(WRITE_ALL)} {
+        lappend files $reference $all_lines
     }
-    close $channel
-    file rename -force $reference.new $reference
-    puts "port reference: wrote $reference"
+    foreach {file body} $files {
+        set channel [open $file.new w]
+        puts $channel "# Generated by scripts/port_reference.tcl (make port-reference) from $::env(SOURCE); do not edit."
+        if {$file eq $reference} {
+            puts $channel "# Reference register of each clock's port budgets in the layout stages"
+            puts $channel "# of $design: the register whose largest offset from the mean clock"
+            puts $channel "# arrival at SS, TT and FF is least."
+        } else {
+            puts $channel "# Reference register of each clock's port budgets at each corner of"
+            puts $channel "# $design: the register whose clock arrival lies nearest the corner's"
+            puts $channel "# mean arrival, with the mean and its offset from it."
+        }
+        foreach line $body {
+            puts $channel $line
+        }
+        close $channel
+        file rename -force $file.new $file
+        puts "port reference: wrote $file"
+    }
 } else {
     puts "port reference: PASS, every named register within $limit ps of the nearest to its clock's mean"
 }

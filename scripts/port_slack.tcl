@@ -39,6 +39,7 @@ foreach copy $copies {
 # none of them
 unset -nocomplain ::env(NO_PORT_DRIVERS)
 set ::clock_tree_built 1
+set ::port_reference_corner $::env(CORNER)
 read_sdc $::env(SDC)
 
 # ================================================================

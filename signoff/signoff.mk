@@ -34,8 +34,9 @@ function: function-tile function-top
 .PHONY: signoff
 signoff:
 	@status=0; \
-	for step in tile-signoff top-signoff top-views top-flat check-models check-reset check-vt check-pins \
+	for step in tile-signoff top-signoff top-views top-flat check-models check-reference check-reset check-vt check-pins \
 	        check-scan; do \
-	    $(MAKE) -k $$step || { echo "signoff: $$step failed"; status=1; }; \
+	    $(MAKE) -k $$step PORT_REFERENCE_SIGNOFF_eq_tile=eq_tile_record \
+	        PORT_REFERENCE_SIGNOFF_eq_top=$(TOP_SIGNOFF_RUN) || { echo "signoff: $$step failed"; status=1; }; \
 	done; \
 	exit $$status

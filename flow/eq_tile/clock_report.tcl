@@ -8,6 +8,7 @@ source flow/eq_tile/setup.tcl
 set corner $::env(CORNER)
 set stage $::env(STAGE)
 open_stage $stage $corner
+set ::port_reference_corner $corner
 set ::clock_tree_built 1
 read_sdc_on_wires $func_sdc [expr {[regexp {^[56]_} $stage] ? "routed" : "placement"}]
 

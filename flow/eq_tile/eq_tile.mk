@@ -96,7 +96,7 @@ TILE_PLACED_REPORTS = $(TILE_BUILD)/reports/3_place_func_ss.txt $(TILE_BUILD)/re
 tile-report: $(TILE_PLACED_REPORTS)
 
 $(TILE_BUILD)/stamps/report: $(TILE_BUILD)/3_3_place.odb FORCE
-	$(call stamp,$< flow/eq_tile/report.tcl $(TILE_SETUP) $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC),$(TILE_WORDS))
+	$(call stamp,$< constraints/eq_tile_reference_corners.tcl flow/eq_tile/report.tcl $(TILE_SETUP) $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC),$(TILE_WORDS))
 
 $(TILE_BUILD)/reports/3_place_%_ss.txt: $(TILE_BUILD)/stamps/report
 	$(call tile_run,flow/eq_tile/report.tcl,3_place_$*_report,MODE=$* STAGE=3_3_place CLOCK_TREE=0 REPORT=3_place_$*_ss)
@@ -111,7 +111,7 @@ tile-clock: $(TILE_BUILD)/reports/4_cts_func_ss.txt $(TILE_BUILD)/reports/4_cts_
 $(eval $(call tile_stage,4_2_cts_repair,3_3_place,flow/eq_tile/clock.tcl,4_cts))
 
 $(TILE_BUILD)/stamps/clock_report: $(TILE_BUILD)/4_2_cts_repair.odb FORCE
-	$(call stamp,$< flow/eq_tile/report.tcl flow/eq_tile/clock_report.tcl $(TILE_SETUP) $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC),$(TILE_WORDS))
+	$(call stamp,$< constraints/eq_tile_reference_corners.tcl flow/eq_tile/report.tcl flow/eq_tile/clock_report.tcl $(TILE_SETUP) $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC),$(TILE_WORDS))
 
 $(TILE_BUILD)/reports/4_cts_%_ss.txt: $(TILE_BUILD)/stamps/clock_report
 	$(call tile_run,flow/eq_tile/report.tcl,4_cts_$*_report,MODE=$* STAGE=4_2_cts_repair CLOCK_TREE=1 REPORT=4_cts_$*_ss)
@@ -143,7 +143,7 @@ TILE_FINAL_TIMING = $(foreach mode,$(TILE_MODES),$(foreach corner,$(TILE_CORNERS
 TILE_FINAL_CLOCK  = $(foreach corner,$(TILE_CORNERS),$(TILE_BUILD)/reports/6_final_clock_$(corner).txt)
 
 $(TILE_BUILD)/stamps/final_report: $(TILE_BUILD)/6_final.odb FORCE
-	$(call stamp,$< flow/eq_tile/report.tcl flow/eq_tile/clock_report.tcl $(TILE_SETUP) $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC),$(TILE_WORDS))
+	$(call stamp,$< constraints/eq_tile_reference_corners.tcl flow/eq_tile/report.tcl flow/eq_tile/clock_report.tcl $(TILE_SETUP) $(TILE_FUNC_SDC) $(TILE_SHIFT_SDC),$(TILE_WORDS))
 
 $(TILE_BUILD)/reports/6_final_timing_%.txt: $(TILE_BUILD)/stamps/final_report
 	$(call tile_run,flow/eq_tile/report.tcl,6_final_timing_$*,\
@@ -178,7 +178,7 @@ TILE_VIEWS = $(TILE_BUILD)/views/eq_tile.lef $(TILE_BUILD)/views/eq_tile.gds \
 tile-views: $(TILE_VIEWS)
 
 $(TILE_BUILD)/stamps/views: $(TILE_BUILD)/6_final.odb FORCE
-	$(call stamp,$< flow/eq_tile/views.tcl flow/eq_tile/abstract_pins.py flow/eq_tile/abstract_cuts.py $(TILE_SETUP) $(TILE_FUNC_SDC),$(TILE_WORDS))
+	$(call stamp,$< constraints/eq_tile_reference_corners.tcl flow/eq_tile/views.tcl flow/eq_tile/abstract_pins.py flow/eq_tile/abstract_cuts.py $(TILE_SETUP) $(TILE_FUNC_SDC),$(TILE_WORDS))
 
 # The abstract keeps shapes as drawn within 2 um of the outline, the
 # tile's own metal on a signal pin joins the pin, and the tile's via

@@ -13,6 +13,7 @@ if {[info exists ::env(CORNER)]} {
 }
 
 open_stage $stage $corner
+set ::port_reference_corner $corner
 run_hook timing_reports
 set ::clock_tree_built $::env(CLOCK_TREE)
 read_sdc_on_wires [set ${mode}_sdc] [expr {[regexp {^[56]_} $stage] ? "routed" : "placement"}]

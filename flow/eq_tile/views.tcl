@@ -28,6 +28,7 @@ if {$corner eq "LEF"} {
 # The SDC is read without its port drivers, which the model would
 # otherwise add to every arc.
 open_stage $stage $corner
+set ::port_reference_corner $corner
 run_hook timing_reports
 set ::clock_tree_built 1
 set ::env(NO_PORT_DRIVERS) 1

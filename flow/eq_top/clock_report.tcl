@@ -29,6 +29,7 @@ if {$corner eq "ALL"} {
 }
 
 open_stage $::env(STAGE) $corner
+set ::port_reference_corner $corner
 set ::clock_tree_built 1
 set wires [expr {$::env(ROUTED) ? "routed" : "placement"}]
 top_wires $wires

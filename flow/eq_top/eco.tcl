@@ -62,7 +62,9 @@ top_report_scenes 6_eco_after
 
 # The repair above pads the crossings into aclk by about 50 ps more
 # at FF than the extracted layout needs, which costs them up to 120 ps
-# at SS. Their delay cells shrink on the routed macro.
+# at SS. Their delay cells shrink on the routed macro, down to a
+# BUFx2 in place of an HB1: one crossing kept five HB1 cells with 55 ps
+# of hold at FF and missed setup at SS by 0.1 ps (run top-15).
 remove_fillers
 global_route -start_incremental
 set trimmed_nets [top_trim_hold_padding $setup_margin $hold_margin]
@@ -74,6 +76,13 @@ puts "hold padding: [llength $trimmed_nets] nets behind smaller delay cells"
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
 set trimmed_nets [concat $trimmed_nets [top_mend_exchange_output_hold {xl_dout* xr_dout*} \
     $exchange_output_hold_margin $exchange_output_setup_floor $exchange_hold_buffer $exchange_hold_limit]]
+
+# That repair also pads ends that meet hold narrowly, 274 cells in
+# run top-17, and one crossing into aclk lost 4 ps of setup at SS to
+# it. Its cells on paths below the setup margin shrink once more.
+set retrimmed [top_trim_hold_padding $setup_margin $hold_margin]
+puts "hold padding: [llength $retrimmed] more nets behind smaller delay cells"
+set trimmed_nets [concat $trimmed_nets $retrimmed]
 detailed_placement
 set block [ord::get_db_block]
 foreach name $trimmed_nets {

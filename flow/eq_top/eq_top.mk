@@ -135,7 +135,7 @@ TOP_PLACED_REPORTS = $(TOP_BUILD)/reports/3_place_func_ss.txt $(TOP_BUILD)/repor
 top-report: $(TOP_PLACED_REPORTS)
 
 $(TOP_BUILD)/stamps/report: $(TOP_BUILD)/3_3_place.odb FORCE
-	$(call stamp,$< flow/eq_top/report.tcl $(TOP_SETUP) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_VIEWS),$(TOP_WORDS))
+	$(call stamp,$< constraints/eq_top_reference_corners.tcl flow/eq_top/report.tcl $(TOP_SETUP) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_VIEWS),$(TOP_WORDS))
 
 $(TOP_BUILD)/reports/3_place_%_ss.txt: $(TOP_BUILD)/stamps/report
 	$(call top_run,flow/eq_top/report.tcl,3_place_$*_report,MODE=$* STAGE=3_3_place CLOCK_TREE=0 REPORT=3_place_$*_ss)
@@ -152,7 +152,7 @@ top-clock: $(TOP_BUILD)/reports/4_cts_func_ss.txt $(TOP_BUILD)/reports/4_cts_shi
            $(TOP_BUILD)/reports/4_cts_clock_latency.txt
 
 $(TOP_BUILD)/stamps/clock_report: $(TOP_BUILD)/4_2_cts_repair.odb FORCE
-	$(call stamp,$< flow/eq_top/report.tcl flow/eq_top/clock_report.tcl $(TOP_SETUP) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_VIEWS),$(TOP_WORDS))
+	$(call stamp,$< constraints/eq_top_reference_corners.tcl flow/eq_top/report.tcl flow/eq_top/clock_report.tcl $(TOP_SETUP) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_VIEWS),$(TOP_WORDS))
 
 $(TOP_BUILD)/reports/4_cts_%_ss.txt: $(TOP_BUILD)/stamps/clock_report
 	$(call top_run,flow/eq_top/report.tcl,4_cts_$*_report,MODE=$* STAGE=4_2_cts_repair CLOCK_TREE=1 REPORT=4_cts_$*_ss)
@@ -183,7 +183,7 @@ TOP_FINAL_TIMING = $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),\
 TOP_FINAL_CLOCK  = $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/reports/6_final_clock_$(corner).txt)
 
 $(TOP_BUILD)/stamps/final_report: $(TOP_BUILD)/6_final.odb FORCE
-	$(call stamp,$< flow/eq_top/report.tcl flow/eq_top/clock_report.tcl $(TOP_SETUP) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_VIEWS),$(TOP_WORDS))
+	$(call stamp,$< constraints/eq_top_reference_corners.tcl flow/eq_top/report.tcl flow/eq_top/clock_report.tcl $(TOP_SETUP) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_VIEWS),$(TOP_WORDS))
 
 $(TOP_BUILD)/reports/6_final_timing_%.txt: $(TOP_BUILD)/stamps/final_report
 	$(call top_run,flow/eq_top/report.tcl,6_final_timing_$*,\
@@ -223,7 +223,7 @@ TOP_VIEW_FILES = $(TOP_BUILD)/views/eq_top.lef $(foreach corner,SS TT FF,$(TOP_B
 top-views: $(TOP_VIEW_FILES)
 
 $(TOP_BUILD)/stamps/views: $(TOP_BUILD)/6_final.odb FORCE
-	$(call stamp,$< flow/eq_top/views.tcl $(TOP_SETUP) $(TOP_FUNC_SDC) $(TOP_VIEWS),$(TOP_WORDS))
+	$(call stamp,$< constraints/eq_top_reference_corners.tcl flow/eq_top/views.tcl $(TOP_SETUP) $(TOP_FUNC_SDC) $(TOP_VIEWS),$(TOP_WORDS))
 
 $(TOP_BUILD)/views/eq_top.lef: $(TOP_BUILD)/stamps/views
 	$(call top_run,flow/eq_top/views.tcl,views_lef,CORNER=LEF STAGE=6_final)
@@ -245,7 +245,7 @@ top-flat: $(TOP_BUILD)/reports/flat_summary.txt
 
 $(TOP_BUILD)/stamps/flat: $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef FORCE
 	$(call stamp,$(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef $(TOP_TILE_NETLIST) $(TOP_TILE_SPEF) \
-	    flow/eq_top/flat.tcl $(TOP_SETUP) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(TOP_WORDS))
+	    flow/eq_top/flat.tcl constraints/eq_top_reference_corners.tcl $(TOP_SETUP) $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC),$(TOP_WORDS))
 
 $(TOP_BUILD)/reports/flat_%.txt: $(TOP_BUILD)/stamps/flat
 	$(call top_run,flow/eq_top/flat.tcl,flat_$*,FLAT_CASE=$(word 1,$(subst _, ,$*)) \

@@ -8,6 +8,7 @@ source flow/eq_top/setup.tcl
 set mode $::env(MODE)
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 open_stage $::env(STAGE) $corner
+set ::port_reference_corner $corner
 run_hook timing_reports
 set ::clock_tree_built $::env(CLOCK_TREE)
 set wires [expr {[info exists ::env(ROUTED)] && $::env(ROUTED) ? "routed" : "placement"}]

@@ -320,7 +320,7 @@ proc top_report_scenes {prefix} {
 # scene keeps the hold margin through them. Returns the nets of the
 # cells that shrank.
 proc top_trim_hold_padding {setup_margin hold_margin} {
-    set next_smaller {HB4xp67 HB3xp67 HB3xp67 HB2xp67 HB2xp67 HB1xp67}
+    set next_smaller {HB4xp67 HB3xp67 HB3xp67 HB2xp67 HB2xp67 HB1xp67 HB1xp67 BUFx2}
     set nets {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -slack_max $setup_margin] {
         foreach point [get_property $path_end points] {
@@ -499,6 +499,14 @@ proc top_mend_exchange_output_hold {patterns margin setup_floor cell limit} {
         }
     }
     top_keep_exchange_outputs $patterns
+
+    # Later hold repair pads ends that meet hold narrowly, and had
+    # turned such a BUFx2 into an HB2 with 43 ps of hold left at FF,
+    # which cost xl_dout[29] 40 ps of setup at SS (run top-16)
+    set padding [get_cells -quiet exchange_out_hold*]
+    if {[llength $padding]} {
+        set_dont_touch $padding
+    }
     puts "exchange hold: $added buffers before exchange output port buffers"
     return [lsort -unique $touched]
 }

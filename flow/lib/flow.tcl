@@ -57,12 +57,14 @@ proc set_wire_values {} {
     }
 }
 
-# The port budgets count from the reference register of the corner,
-# or of all corners where several are loaded
-# (constraints/port_reference.tcl)
+# Layout stages count the port budgets from the register chosen for
+# all corners together, so that the layout does not follow the
+# registers that its own tree puts nearest the mean at each corner.
+# Sessions that only report set the corner's own register
+# (constraints/port_reference.tcl).
 proc open_stage {stage {corners SS}} {
     set_thread_count $::env(THREADS)
-    set ::port_reference_corner [expr {[llength $corners] > 1 ? "ALL" : [lindex $corners 0]}]
+    set ::port_reference_corner ALL
     read_corners $corners
     read_db [stage_file $stage odb]
     set_wire_values
