@@ -79,8 +79,10 @@ set trimmed_nets [concat $trimmed_nets [top_mend_exchange_output_hold {xl_dout* 
 
 # That repair also pads ends that meet hold narrowly, 274 cells in
 # run top-17, and one crossing into aclk lost 4 ps of setup at SS to
-# it. Its cells on paths below the setup margin shrink once more.
-set retrimmed [top_trim_hold_padding $setup_margin $hold_margin]
+# it. Its cells on paths below the setup margin shrink once more, to
+# 2 ps above the hold margin, since sign-off read 7.1 ps at FF on a
+# crossing that this session read at the margin (run top-18).
+set retrimmed [top_trim_hold_padding $setup_margin [expr {$hold_margin + 2}]]
 puts "hold padding: [llength $retrimmed] more nets behind smaller delay cells"
 set trimmed_nets [concat $trimmed_nets $retrimmed]
 detailed_placement
