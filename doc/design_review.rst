@@ -76,7 +76,7 @@ status column gives the state of that cover at the commit of this file.
    * - DR-9
      - The outline arithmetic and the two-port memory's Liberty view were wrong.
      - low
-     - Channels of 8 um give 576 um by 195 um. The kit's typical-only views are used with a 10% derate.
+     - Channels of 8.208 um between tiles of 60.48 um give an outline of 549.504 um by 188.190 um (103,411 um2, 2.92:1) as built. The kit's typical-only views are used with a 10% derate.
      - Floorplan check of die size and utilization.
      - run
 
@@ -114,3 +114,26 @@ same form.
      - A warm restart puts each tile into Acquire, so it trains on the PRBS preamble from the next marker, and ``sym_valid`` stays low until training ends.
      - Testbench restart run checks that ``sym_valid`` falls and rises only after the next marker and the training length, and that decisions are right afterwards.
      - run
+
+3. Closure Changes
+==================
+
+One change made during timing closure touches the plan's port timing.
+It is kept in the same form.
+
+.. list-table:: Closure findings
+   :header-rows: 1
+   :widths: 6 26 7 26 26 9
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - C-1
+     - Port budgets count from the mean clock arrival through the register nearest that mean, which each timing session picked anew. Sign-off, the flow's repair session and flat timing took different registers, with different common clock paths to a tile, and read one exchange output 17 ps apart among the flow's own timers.
+     - medium
+     - Each level names the register nearest the mean at each corner, found on sign-off's parasitics, for reports, views, flat timing, the hand-off SDCs and sign-off, and one register for all corners for the layout stages. The hand-off SDCs are written per mode and corner.
+     - ``make check-reference`` on sign-off's parasitics, with its bad-input run. Sign-off's ``sdc`` check, which reads the budgets against its own mean.
+     - run: every named register within 0.2 ps of the mean at its corner and sign-off's sdc check passing (top-19); sign-off still reads the exchange outputs 25 to 45 ps better than the flow, which its timer captures at the late arrival of the reference register

@@ -27,8 +27,8 @@ copies of the hardened tile ``eq_tile`` (``u_tile_x0`` to ``u_tile_x7`` and
    ``eq_top_SS.lib`` and TT, FF      timing views, one per corner
    ``eq_top.v``, ``eq_top.spef``     routed macro and its parasitics
    ``eq_tile.v``, ``eq_tile.spef``   routed tile and its parasitics
-   ``eq_top_func.sdc``               stand-alone constraints, functional mode
-   ``eq_top_shift.sdc``              stand-alone constraints, scan shift
+   ``eq_top_func_SS.sdc`` and TT, FF  stand-alone constraints, functional mode
+   ``eq_top_shift_SS.sdc`` and TT, FF stand-alone constraints, scan shift
    ``eq_top_pins.csv``               pin plan with clocks and budgets
    ``eq_top_clock_latency.txt``      clock insertion per corner and clock
    ``README.rst``                    this note
@@ -64,7 +64,7 @@ tile's netlist. An OpenSTA session at one corner reads as follows.
    foreach tile [get_cells -filter "ref_name == eq_tile" *] {
        read_spef -path [get_full_name $tile] eq_tile.spef
    }
-   read_sdc eq_top_func.sdc
+   read_sdc eq_top_func_SS.sdc
 
 OpenSTA reads a parasitic node ``name:n`` as a pin of the instance
 ``name`` where such an instance exists, and drops the node. When a net of
@@ -77,25 +77,23 @@ each way, which stands in for their corners.
 3. Constraints
 ==============
 
-The stand-alone SDC of each mode is the project's own, read by OpenSTA on
-the routed macro with the tiles and memories as their Liberty views and
-the clock tree built, and written out whole with ``write_sdc``. It sources
-no file and reads no variable. A comment block at its head says how it
-was derived.
+The stand-alone SDC of each mode and corner is the project's own, read by
+OpenSTA on the routed macro with the tiles and memories as their Liberty
+views and the clock tree built, and written out whole with
+``write_sdc``. It sources no file and reads no variable. A comment block
+at its head says how it was derived.
 
 The port budgets count from the clock pin of one reference register per
-clock, whose arrival lies nearest the mean arrival over the macro's
-registers at SS, TT and FF. In the SDC they appear as
-``-reference_pin``. The registers are listed below.
-
-.. table:: Reference registers of the port budgets
-
-   =========  =====================================================
-   Clock      Reference pin
-   =========  =====================================================
-   ``clk``    ``g_column[1].u_deskew.bypass_data_q[30]$_DFF_P_/CLK``
-   ``aclk``   ``u_axi.ar_full_q$_DFF_P_/CLK``
-   =========  =====================================================
+clock and corner, whose arrival lies nearest the mean arrival over the
+macro's own registers at that corner. Each corner therefore has a file
+of its own, and a run at SS must read the SS file. In the SDC the
+budgets appear as ``-reference_pin``, and the registers are named in its
+header. Note that timers differ in which arrival of the reference pin
+they take. OpenSTA captures an output's setup check at the pin's late
+arrival and its hold check at the early one, without common-path
+credit. The flow's own timer captures setup at the early arrival and
+credits the common path, which reads the outputs up to 45 ps more
+pessimistic.
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output loaded as
 in the macro's sign-off (10 fF, 5 fF on the exchange outputs). The
@@ -106,8 +104,8 @@ can crash after an input delay with a reference pin is replaced or unset,
 so a budget is changed by editing its line.
 
 ``make handoff-check-sdc`` times the routed macro with its parasitics,
-once under the project's SDC and once under the stand-alone one, in both
-modes at SS and FF. The setup and hold slack of every port, rising and
+once under the project's SDC and once under the stand-alone one of the
+same corner, in both modes at SS and FF. The setup and hold slack of every port, rising and
 falling, must agree within 0.1 ps, and a port timed under one SDC only
 fails the check. ``make handoff-check-sdc-bad`` raises one exchange
 output's budget by 10 ps in a copy of the SDC and passes only when the

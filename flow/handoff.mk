@@ -109,7 +109,7 @@ $(HANDOFF)/README.rst: doc/handoff.rst
 
 # The project's SDC is read on the routed macro, its tiles and
 # memories by their views, and written out whole by the timer
-HANDOFF_SDC_INPUTS = constraints/port_reference.tcl constraints/eq_top_reference.tcl \
+HANDOFF_SDC_INPUTS = constraints/port_reference.tcl constraints/eq_top_reference.tcl constraints/eq_top_reference_corners.tcl \
                      /opt/signoff/sdc.tcl scripts/handoff_sdc.tcl
 
 # One file a mode and corner, named eq_top_<mode>_<corner>.sdc
@@ -146,7 +146,7 @@ $(HANDOFF)/eq_top_pins.csv: $(HANDOFF)/eq_top.lef $(foreach mode,$(HANDOFF_MODES
 # parasitics, one session a corner
 HANDOFF_CLOCK_INPUTS = $(HANDOFF_TOP)/6_final.v $(HANDOFF_TOP)/6_final.spef $(HANDOFF_TILE_NETLIST) $(HANDOFF_TILE_SPEF) \
                        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/eq_top_func_$(corner).sdc) \
-                       constraints/eq_top_reference.tcl scripts/handoff_clock.tcl \
+                       constraints/eq_top_reference.tcl constraints/eq_top_reference_corners.tcl scripts/handoff_clock.tcl \
                        scripts/spef_names.tcl
 HANDOFF_CLOCK_ROWS   = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/clock_$(corner).rows)
 

@@ -7,6 +7,7 @@ set corner $::env(CORNER)
 
 source scripts/spef_names.tcl
 source constraints/eq_top_reference.tcl
+source constraints/eq_top_reference_corners.tcl
 
 proc statistics {values} {
     set sorted [lsort -real $values]

@@ -55,8 +55,12 @@ def read_signoff(folder, corner):
             if fields[0] != "slack" or len(fields) < 6:
                 continue
             side, check, slack, end = fields[1], fields[2], float(fields[4]) * 1000.0, fields[5]
+            start = fields[6] if len(fields) > 6 else ""
             if "/" in end:
-                continue
+                # An input port's paths end at registers and start at the port
+                if not start or "/" in start:
+                    continue
+                end = start
             setup, hold = values.get(end, (None, None))
             if side == "max":
                 setup = slack if setup is None else min(setup, slack)
@@ -110,23 +114,25 @@ def main():
                 value = readings[(key, corner)].get(port, (None, None))[index]
                 cells.append("-" if value is None else f"{value:.1f}")
             print("  " + f"{port:14s}" + "".join(f"{c:>10s}" for c in cells))
-        print(f"Largest difference from sign-off over {len(ports) - len(missing)} exchange ports, {title}")
-        for key in keys[1:]:
-            table = readings[(key, corner)]
-            differences = []
-            for port in ports:
-                if port in missing or port not in table or table[port][index] is None:
+        for group, members in (("inputs", [p for p in ports if "_din" in p]), ("outputs", outputs)):
+            print(f"Largest difference from sign-off over the exchange {group}, {title}")
+            for key in keys[1:]:
+                table = readings[(key, corner)]
+                differences = []
+                for port in members:
+                    if port in missing or port not in table or table[port][index] is None:
+                        continue
+                    differences.append((abs(table[port][index] - signoff[port][index]),
+                                        table[port][index] - signoff[port][index], port))
+                if not differences:
+                    print(f"  {key:8s} no port read")
+                    failed = True
                     continue
-                differences.append((abs(table[port][index] - signoff[port][index]),
-                                    table[port][index] - signoff[port][index], port))
-            if not differences:
-                print(f"  {key:8s} no port read")
-                failed = True
-                continue
-            largest = max(differences)
-            verdict = "within" if largest[0] <= args.limit else "beyond"
-            failed |= largest[0] > args.limit
-            print(f"  {key:8s} {largest[1]:+7.1f} ps on {largest[2]} ({verdict} {args.limit:.1f} ps)")
+                largest = max(differences)
+                verdict = "within" if largest[0] <= args.limit else "beyond"
+                failed |= largest[0] > args.limit
+                print(f"  {key:8s} {largest[1]:+7.1f} ps on {largest[2]} ({verdict} {args.limit:.1f} ps),"
+                      f" {len(differences)} ports")
         if missing:
             print(f"  {len(missing)} exchange ports without sign-off's {title}: {' '.join(missing[:8])}")
     print()
