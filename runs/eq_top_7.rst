@@ -85,7 +85,7 @@ both levels:
    tile-8   -10.12 (before)     -8.01               -7.41
    tile-13  -1.75               +3.11               -1.36
    top-11   -14.97 (before)     -10.34              -7.63
-   top-19   see section 6       see section 6       see section 6
+   top-19   -2.14               -1.83               -1.50
    =======  ==================  ==================  ==================
 
 ``make check-models-bad`` still fails a copy of the tile's slow view

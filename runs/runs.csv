@@ -30,3 +30,17 @@ top-11,2026-12-21,eq_top,GDS and views,-9.0,-,9.3,0,0,5240.2,a4b4e4f,exchange ou
 top-sign-10,2026-12-21,eq_top,whole sign-off (stopped),-,-,-,-,0,-,a4b4e4f,on top-11 with the pending list read before the drc row was removed: drc found no judged marker and failed only on that stale row; stopped before its routing check for a fresh run on the same layout
 top-sign-11,2026-12-21,eq_top,whole sign-off,10.6,0.0,7.3,-,0,5240.2,a4b4e4f,SIGNOFF PASS on top-11: 29 checks pass; drc 0 judged markers in 209 of 1045 windows; routing 0 markers; drop 1.07% VDD 1.05% VSS; 272.6 mW; skew 39.7 ps; recorded
 signoff-clean-1,2026-12-21,both,make signoff from a clean clone,10.6,0.0,7.3,-,0,5240.2,a2f05d8,"tile built and whole sign-off PASS (DEF equal to tile-8); macro synthesis stopped on the missing abstract prerequisite at 648fcfb; continued at a2f05d8 in the same build: macro flow equal to top-11 byte for byte, whole sign-off PASS (30 checks), flat timing identical, own checks pass but the model comparison (two listed arcs)"
+models-1,2026-12-21,both,timing views on tile-8 and top-11,-,-,-,-,-,-,feedbaa,"tile's hold arc cfg_train_len[3]: the router's timer takes 14.4 ps off OAI32xp33 _35792_ B1 to Y for inputs switching together (24.9 ps against 38.5 ps in the open timer and 38.6 ps from the tables); views by the open timer: 763 of 980 arcs beyond 10 ps; views with inputs timed one by one: worst 1.90 ps at SS"
+tile-9,2026-12-21,eq_tile,whole sign-off,0.0,0.0,10.3,0,0,2588.4,00230ee,"one reference register for all corners; SIGNOFF PASS setup +10.6 ps SS; model comparison worst 5.37 ps SS"
+top-12,2026-12-21,eq_top,GDS and views,6.4,-,6.0,0,0,-,00230ee,"one reference register; right-edge exchange outputs left at 6.0 ps hold FF with 55 ps setup SS by the 60 ps setup floor of their padding"
+top-13,2026-12-21,eq_top,sign-off timing group,10.5,0.0,9.1,0,0,-,5b21df6,"setup floor 40 ps: flow hold +11.3 ps FF; model comparison worst 1.56 ps; sign-off sdc FAIL: reference register 4.8 ps from the mean at TT"
+tile-10,2026-12-21,eq_tile,GDS,-3.5,-4.3,32.5,0,0,-,5b21df6,"register a corner, the first corner's in repair sessions: tap_wdata[10] behind two hold cells 3.5 ps short at SS"
+tile-11,2026-12-21,eq_tile,GDS,0.6,0.0,2.6,0,0,-,5b21df6,"all-corner register in repair sessions: exchange outputs read 2.6 ps of hold at FF after padding to 5 ps"
+tile-12,2026-12-21,eq_tile,whole sign-off,0.0,0.0,11.2,0,0,2582.0,5b21df6,"exchange outputs padded to 8 ps: SIGNOFF PASS setup +5.9 ps SS hold +11.2 ps FF"
+top-14,2026-12-21,eq_top,sign-off timing group,17.2,0.0,7.0,0,0,-,5b21df6,"sign-off sdc FAIL: corner registers 4.7 ps from the mean at SS once the layout followed them; sign-off reads exchange outputs 25 to 42 ps better than every flow timer on the same registers"
+tile-13,2026-12-21,eq_tile,sign-off timing group,10.0,0.0,12.5,0,0,2585.5,2a16fb9,"layout stages count from the all-corner register: setup +10.0 ps SS hold +12.5 ps FF; model comparison worst 3.11 ps"
+top-15,2026-12-21,eq_top,GDS and views,-1.2,-1.4,10.3,0,0,-,2a16fb9,"flat timing: clk to aclk -0.1 ps at SS behind five HB1 cells with 55 ps of hold at FF"
+top-16,2026-12-21,eq_top,GDS and views,-1.2,-1.3,10.3,0,0,-,2a16fb9,"padding trim down to BUFx2: crossing +1.0 ps; xl_dout[29] -1.2 ps behind an HB2 that the last hold repair made of its BUFx2"
+top-17,2026-12-21,eq_top,GDS and views,-3.4,-3.6,10.4,0,0,-,2a16fb9,"exchange output padding kept as placed; the last hold repair padded 274 ends that met hold narrowly and a crossing read -3.4 ps"
+top-18,2026-12-21,eq_top,sign-off timing group,12.1,0.0,7.1,0,0,-,2a16fb9,"second trim after the last hold repair: flat setup +0.8 ps SS; sdc FAIL at FF with the corner registers of top-14 (top18-timing), PASS with those found on its own parasitics (top18b-timing)"
+top-19,2026-12-21,eq_top,sign-off timing group,12.1,0.0,7.8,0,0,-,fea96b4,"second trim 2 ps above the hold margin: sdc and clocks pass; flat setup +4.2 ps SS hold +10.3 ps FF; crossings +5.8 and +11.5 ps; model comparison worst 2.14 ps"
