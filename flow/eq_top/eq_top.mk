@@ -70,7 +70,8 @@ $(TOP_BUILD)/$(1).def: $(TOP_BUILD)/$(1).odb ;
 endef
 
 .PHONY: top top-synth top-floorplan top-pdn top-scan top-place top-report top-picture top-early \
-        top-clock top-route top-results top-gds top-views top-flat top-signoff top-equiv top-ci
+        top-clock top-route top-results top-gds top-views top-flat top-signoff top-equiv top-ci \
+        check-abstract-supply-bad
 
 all: top
 
@@ -223,14 +224,43 @@ TOP_VIEW_FILES = $(TOP_BUILD)/views/eq_top.lef $(foreach corner,SS TT FF,$(TOP_B
 top-views: $(TOP_VIEW_FILES)
 
 $(TOP_BUILD)/stamps/views: $(TOP_BUILD)/6_final.odb FORCE
-	$(call stamp,$< constraints/eq_top_reference_corners.tcl flow/eq_top/views.tcl $(TOP_SETUP) $(TOP_FUNC_SDC) $(TOP_VIEWS),$(TOP_WORDS))
+	$(call stamp,$< constraints/eq_top_reference_corners.tcl flow/eq_top/views.tcl flow/eq_top/abstract_supply.py $(TOP_SETUP) $(TOP_FUNC_SDC) $(TOP_VIEWS),$(TOP_WORDS))
 
+# The abstract writer gives the supply ports on M9 only, so the M8
+# straps of the routed DEF are added to VDD and VSS. A failed step
+# removes the abstract, which would otherwise pass for up to date.
 $(TOP_BUILD)/views/eq_top.lef: $(TOP_BUILD)/stamps/views
 	$(call top_run,flow/eq_top/views.tcl,views_lef,CORNER=LEF STAGE=6_final)
+	@python3 flow/eq_top/abstract_supply.py $@ $(TOP_BUILD)/6_final.def || { rm -f $@; exit 1; }
 
 # One session a corner, so that each view keeps its own clock-to-output
 $(TOP_BUILD)/views/eq_top_%.lib: $(TOP_BUILD)/stamps/views
 	$(call top_run,flow/eq_top/views.tcl,views_$*,CORNER=$* STAGE=6_final)
+
+# The supply step must reject a DEF whose VDD has no M8 stripe and an
+# abstract without PIN VDD, each for its own reason.
+TOP_ABSTRACT_BAD = $(TOP_BUILD)/abstract_bad
+
+# $(call abstract_must_fail,CASE,LEF,DEF,FINDING)
+abstract_must_fail = if python3 flow/eq_top/abstract_supply.py $(2) $(3) > $(TOP_ABSTRACT_BAD)/$(1).log 2>&1; then \
+                         echo "abstract_supply: $(1) was not rejected"; exit 1; fi; \
+                     cat $(TOP_ABSTRACT_BAD)/$(1).log; \
+                     grep -qF '$(4)' $(TOP_ABSTRACT_BAD)/$(1).log \
+                         || { echo "abstract_supply: $(1) was rejected for another reason"; exit 1; }
+
+check-abstract-supply-bad: $(TOP_BUILD)/views/eq_top.lef $(TOP_BUILD)/6_final.def
+	@mkdir -p $(TOP_ABSTRACT_BAD)
+	@cp $(TOP_BUILD)/views/eq_top.lef $(TOP_ABSTRACT_BAD)/eq_top.lef
+	@awk '/^SPECIALNETS/ {special = 1} /^END SPECIALNETS/ {special = 0} special && /^ *- / {net = $$2} \
+	    !(special && net == "VDD" && /^ *NEW M8 [0-9]+ \+ SHAPE STRIPE \( [-0-9]+ [-0-9]+ \) \( [-0-9]+ [-0-9]+ \) *$$/)' \
+	    $(TOP_BUILD)/6_final.def > $(TOP_ABSTRACT_BAD)/no_vdd_straps.def
+	@if cmp -s $(TOP_BUILD)/6_final.def $(TOP_ABSTRACT_BAD)/no_vdd_straps.def; then \
+	    echo "abstract_supply: no M8 stripe of VDD found in $(TOP_BUILD)/6_final.def"; exit 1; fi
+	@$(call abstract_must_fail,no_vdd_straps,$(TOP_ABSTRACT_BAD)/eq_top.lef,$(TOP_ABSTRACT_BAD)/no_vdd_straps.def,has no M8 stripe on VDD)
+	@awk '/^  PIN VDD$$/ {skip = 1} !skip; /^  END VDD$$/ {skip = 0}' $(TOP_BUILD)/views/eq_top.lef \
+	    > $(TOP_ABSTRACT_BAD)/no_vdd_pin.lef
+	@$(call abstract_must_fail,no_vdd_pin,$(TOP_ABSTRACT_BAD)/no_vdd_pin.lef,$(TOP_BUILD)/6_final.def,has no PIN VDD)
+	@echo "abstract_supply: bad inputs rejected as expected"
 
 # ================================================================
 # Flat timing across both levels
