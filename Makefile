@@ -71,7 +71,7 @@ include flow/handoff.mk
 ci: function tile-ci tile tile-check-fault tile-early top-ci top-views \
     check-reset check-vt check-pins check-scan \
     check-reset-bad check-vt-bad check-pins-bad check-scan-bad check-models-bad \
-    check-reference-tile check-reference-bad
+    check-reference-tile check-reference-bad check-abstract-supply-bad
 
 clean:
 	rm -rf $(BUILD)/eq_tile $(BUILD)/eq_top
