@@ -7,6 +7,10 @@ THREADS ?= 4
 BUILD   ?= build
 export THREADS
 
+# Jobs of a whole sign-off run. At 4 the macro's deck and mutants took
+# over three hours beside its other checks (run signoff-clean-2).
+SIGNOFF_JOBS ?= 8
+
 include tools/tools.mk
 include flow/lib/asap7.mk
 

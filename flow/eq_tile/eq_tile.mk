@@ -258,7 +258,7 @@ TILE_SIGNOFF_FILES = $(TILE_BUILD)/1_synth.v $(TILE_BUILD)/6_final.def $(TILE_BU
 # runs/signoff.csv.
 TILE_SIGNOFF_RECORD ?=
 tile-signoff: $(TILE_SIGNOFF_FILES)
-	signoff run signoff/eq_tile.toml -j $(THREADS) $(if $(TILE_SIGNOFF_RECORD),--record) \
+	signoff run signoff/eq_tile.toml -j $(SIGNOFF_JOBS) $(if $(TILE_SIGNOFF_RECORD),--record) \
 	    --out $(BUILD)/signoff_runs/eq_tile_record
 
 # Full-size flow through detailed routing with its rule and slack

@@ -317,7 +317,7 @@ TOP_SIGNOFF_RUN    ?= eq_top_full
 TOP_SIGNOFF_ONLY   ?=
 TOP_SIGNOFF_RECORD ?=
 top-signoff: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.def $(TOP_BUILD)/1_synth.v
-	signoff run signoff/eq_top.toml -j $(THREADS) $(if $(TOP_SIGNOFF_ONLY),--only $(TOP_SIGNOFF_ONLY)) \
+	signoff run signoff/eq_top.toml -j $(SIGNOFF_JOBS) $(if $(TOP_SIGNOFF_ONLY),--only $(TOP_SIGNOFF_ONLY)) \
 	    $(if $(TOP_SIGNOFF_RECORD),--record) --out $(BUILD)/signoff_runs/$(TOP_SIGNOFF_RUN)
 
 # ================================================================
