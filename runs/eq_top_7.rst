@@ -236,12 +236,35 @@ timer reads 30 ps below sign-off. Every other listed margin grew.
 5. Failed or unchecked
 ======================
 
-- Sign-off's whole run was not repeated on ``tile-13`` and ``top-19`` in
-  this build; the clean ``make signoff`` of section 6 is that run.
+- The macro's whole sign-off of ``top-19`` had not ended at landing
+  (section 6): its deck and mutants were still running.
 - The all-corner register of the macro's clk lies up to 5.7 ps from the
   means on ``top-19``; it serves only the layout stages and their repair.
 
 6. Clean make signoff
 =====================
 
-Filled in from the run of commit ``fea96b4``.
+Run ``signoff-clean-2``: ``make signoff TILE_SIGNOFF_RECORD=1
+TOP_SIGNOFF_RECORD=1`` on commit ``fea96b4`` in a fresh clone with an
+empty HOME and an empty build folder. Both DEFs came out equal byte for
+byte to ``tile-13`` and ``top-19``. The tile's whole run:
+
+::
+
+   PASS  goals        1 of 1 items passed
+         pass die_area_um2 3657.8 (at most 3660)
+   figures: ... power_mw=10.136 setup_slack_ns=0.010048 hold_slack_ns=0.012522
+   SIGNOFF PASS eq_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The tile's release run on the same build (``tile-release-13``) gave
+SIGNOFF PASS with 28 checks, the record compared. The macro's whole run
+(``top-sign-19``) passed slack, sdc, clocks, electrical, corners,
+parasitics, constrained, exceptions, routing (no marker), LVS, ir
+(1.08% VDD, 1.05% VSS), power, gatesim, equiv, rtl, crossings, bench,
+coverage, macros, grid, placement, size, structure, design and lock. It
+ran with the flow's 4 jobs, and its deck and mutants had judged 69 of
+209 windows and 70 of 146 proofs after two hours, so the run had not
+ended when the closure landed. Whole runs now take 8 jobs
+(``SIGNOFF_JOBS``). The macro's views, flat timing, the model comparison
+and the reference check (within 0.2 ps of the mean on sign-off's
+parasitics of ``top-19``) ran on the same layouts in the working build.

@@ -20,54 +20,63 @@ The specification is `doc/plan.rst`, the ports and registers are in
 
 ## Status
 
-Both levels are signed off. The tile's whole sign-off run gives SIGNOFF
-PASS (run `tile-8`), and so does the macro's (run `top-sign-11` on layout
-`top-11`): 29 checks pass, among them drc with no judged marker, routing
-with no marker, LVS, drop, electrical, slack and levels, which reads the
-tile's PASS. Two own checks stay open and are listed in
-`signoff/pending`: the model comparison finds one arc per level beyond
-10 ps, with the view the more pessimistic, and the flow's own timer reads
-one exchange output of the macro 9.0 ps short at SS where sign-off and
-flat timing read it met. `make signoff` from a clean checkout is run
-outside CI; its last result is given under Use. The RTL is frozen at
-commit `b24bfd3`; a later RTL change needs a reason from a report, a
-review or a failing test, named in its commit message.
+The closure build is commit `fea96b4`: tile layout `tile-13`, macro
+layout `top-19`. A clean `make signoff` of that commit (run
+`signoff-clean-2`, a fresh clone with an empty HOME and an empty build
+folder, with both record options) rebuilt both layouts byte for byte
+(DEF), gave the tile's whole sign-off SIGNOFF PASS (run `tile-sign-13`,
+28 checks with the record compared in its release run
+`tile-release-13`), and had passed 29 of the macro's checks (run
+`top-sign-19`) when this README was written: slack, sdc, clocks,
+electrical, routing with no marker, LVS, drop, power, gatesim, equiv,
+rtl, crossings, bench and coverage among them. Its deck and mutants ran
+on with 4 jobs and had judged a third of their windows and proofs after
+two hours, so the run had not ended; a run of those two checks alone on
+the same build, with 8 jobs, is given under Use. Whole sign-off runs
+now take 8 jobs (`SIGNOFF_JOBS`). The macro's views, flat timing, the
+clock report, the model comparison, the reference check, the
+four-state reset, SLVT share, pin match and scan shift ran on the same
+layouts in the working build (runs `tile-13`, `top-19`) and pass.
+`signoff/pending` is empty. The RTL is frozen at commit `b24bfd3`; a
+later RTL change needs a reason from a report, a review or a failing
+test, named in its commit message.
 
-The table gives each target against its measured figure and the run that
-made it. Figures come from the build of commit `a4b4e4f` (tile `tile-8`,
-whose layout has not changed since, and macro `top-11`) and the runs
-named, which are recorded in `runs/`.
+The table gives each target against its measured figure and the run
+that made it. The closure runs are recorded in `runs/eq_top_7.rst` and
+`runs/runs.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 16 symbols per cycle | 16.000 | bench `test=workload`, runs `function-1` and `top-sign-11` |
-| Tile setup at SS, func | slack >= 0 at 714 ps | +13.2 ps | `tile-8` sign-off |
-| Tile hold at FF | slack >= 0 | +10.6 ps | `tile-8` sign-off |
-| Macro setup at SS, func | slack >= 0 at 714 ps | +10.6 ps (sign-off); the flow's one-corner report reads -9.0 ps on `xl_dout[37]` (open, see below) | `top-sign-11`, `top-11` |
-| Macro hold at FF | slack >= 0 | +7.3 ps (sign-off), +9.3 ps (flow) | `top-sign-11`, `top-11` |
-| Flat timing across both levels | slack >= 0 | setup +0.7 ps at SS (exchange outputs +5.2 ps), +109.2 ps TT, +158.3 ps FF; hold +11.2 ps at FF | `top-11` flat timing |
-| Two abutted copies | slack >= 0 | setup +99.0 ps at SS, hold +120.1 ps at FF | `top-11` flat timing |
-| `aclk` 0 to 100 ps after `clk` | slack >= 0 at both ends | setup +0.7 ps (0 ps) and +2.9 ps (100 ps) at SS, hold met | `top-11` flat timing |
-| Insertion delay | at most 650 ps | 466.9 ps at SS | `top-11` clock report |
-| Skew over every register | at most 120 ps | 38.0 ps at SS (56.2 ps flat, 39.7 ps sign-off) | `top-11` clock report, `top-sign-11` |
-| Columns 0 and 7 clock pins | within 15 ps | 0.7 ps at SS | `top-11` clock report |
-| Macro left- against right-edge exchange registers | within 30 ps | 3.5 ps at SS | `top-11` flat timing |
-| Tile left against right exchange group | within 10 ps | 0.9 ps at SS, TT, FF | `tile-8` clock report |
-| Tile drop | at most 0.5% | 0.09% | `tile-8` sign-off |
-| Macro drop | at most 2.0% | 1.07% VDD, 1.05% VSS | `top-sign-11` |
-| Router violations | 0 | tile 0; macro 0 in the router's own check and in sign-off's | `tile-8`, `top-11`, `top-sign-11` |
-| DRC deck | no class beyond a stock block's | tile 0; macro 0 judged markers in 209 of 1045 windows | `tile-8`, `top-sign-11` |
-| Port buffers | every switching port | 0 ports without a buffer, 112 of 112 exchange outputs buffered | `top-sign-11` |
-| SLVT share | at most 28% | tile 19.25%, macro top 10.86%, all levels 18.24% | `check-vt` on `tile-8`, `top-11` |
-| Liberty against routed STA | within 10 ps | tile one arc 10.1 ps at SS (open), 8.0 TT, 7.4 FF; macro one arc 15.0 ps SS and 10.3 ps TT (open), 7.6 FF | `check-models` on `tile-8`, `top-11` |
-| Exchange pins of the macro's LEF | identical offsets and layers | 112 pairs on M4 at identical offsets | `check-pins` on `top-11` |
-| Outline | about 3:1 | 549.504 x 188.190 um (2.92:1), 103,411 um2 | `top-11` |
+| Throughput | 16 symbols per cycle | 16.000 | bench `test=workload`, runs `function-1` and `top-sign-19` |
+| Tile setup at SS, func | slack >= 0 at 714 ps | +10.0 ps | `tile-sign-13` |
+| Tile hold at FF | slack >= 0 | +12.5 ps | `tile-sign-13` |
+| Macro setup at SS, func | slack >= 0 at 714 ps | +12.1 ps (sign-off), +2.6 ps (flow, one corner) | `top-sign-19`, `top-19` |
+| Macro hold at FF | slack >= 0 | +7.8 ps (sign-off), +10.3 ps (flow) | `top-sign-19`, `top-19` |
+| Flat timing across both levels | slack >= 0 | setup +4.2 ps at SS, +99.7 ps TT, +151.9 ps FF; hold +10.3 ps at FF; shift mode met | `top-19` flat timing |
+| Two abutted copies | slack >= 0 | setup +99.2 ps at SS, hold +124.5 ps at FF | `top-19` flat timing |
+| `aclk` 0 to 100 ps after `clk` | slack >= 0 at both ends | setup +5.8 ps (0 ps) and +11.5 ps (100 ps) at SS, hold met | `top-19` flat timing |
+| Insertion delay | at most 650 ps | 465.7 ps at SS | `top-19` clock report |
+| Skew over every register | at most 120 ps | 39.4 ps at SS (60.7 ps flat) | `top-19` clock report and flat timing |
+| Columns 0 and 7 clock pins | within 15 ps | 1.9 ps at SS | `top-19` clock report |
+| Macro left- against right-edge exchange registers | within 30 ps | 3.4 ps at SS, 2.9 TT, 2.7 FF | `top-19` flat timing |
+| Tile left against right exchange group | within 10 ps | 0.4 ps at SS | `tile-13` clock report |
+| Tile drop | at most 0.5% | 0.081% VDD, 0.079% VSS | `tile-sign-13` |
+| Macro drop | at most 2.0% | 1.08% VDD, 1.05% VSS | `top-sign-19` |
+| Router violations | 0 | tile 0; macro 0 in the router's own check and in sign-off's | `tile-sign-13`, `top-19`, `top-sign-19` |
+| DRC deck | no class beyond a stock block's | tile 0 judged markers; macro 0 judged markers in {TOP_WINDOWS} windows | `tile-sign-13`, `top-sign-19` |
+| Port buffers | every switching port | 0 ports without a buffer, 112 of 112 exchange outputs buffered | `top-sign-19` |
+| SLVT share | at most 28% | tile 17.80%, macro top 11.13% | `check-vt`, `signoff-clean-2` |
+| Liberty against routed STA | within 10 ps | tile 1.75 ps SS, 3.11 TT, 1.36 FF; macro 2.14 ps SS, 1.83 TT, 1.50 FF (every port arc) | `check-models`, `signoff-clean-2` |
+| Port budget reference | nearest the mean at each corner | within 1 ps of the nearest register (sign-off's parasitics); sdc check passes | `check-reference`, `top-sign-19` |
+| Exchange pins of the macro's LEF | identical offsets and layers | 112 pairs on M4 at identical offsets | `check-pins`, `signoff-clean-2` |
+| Outline | at most 103,500 um2 (goal), about 3:1 | 549.504 x 188.190 um (2.92:1), 103,411 um2 | `top-sign-19` goals |
+| Tile outline | at most 3,660 um2 (goal) | 60.48 um square, 3,657.8 um2 | `tile-sign-13` goals |
 | Channels | at most 10 um | 8.208 um | `top-1` |
-| Tile utilization | 68% at the start | 68% at the start, 73.3% routed | `tile-8` |
-| Cells as placed | about 340,000 | 16 x 20,689 + 44,980 = 375,004 | `tile-8`, `top-11` |
-| Line and branch coverage | at least 90% | 98.5% and 97.5% | runs `function-1`, `top-sign-11` |
-| Mutants | 26 of 30, 14 of 20 in control | 96.7% and 85.0%: bars met at both levels | runs `function-1`, `top-sign-11` |
-| Equivalence of the final netlists | proved | tile and macro equivalent | `tile-equiv`, `top-equiv` on `top-11` and in CI |
+| Tile utilization | 68% at the start | 68% at the start | `tile-13` |
+| Cells as placed | about 340,000 | 16 x 20,693 + 44,881 = 375,969 | `tile-13`, `top-19` |
+| Line and branch coverage | at least 90% | 98.5% and 97.5% | runs `function-1`, `top-sign-19` |
+| Mutants | 26 of 30, 14 of 20 in control | tile 96.7% and 95.0%; macro {TOP_MUTANTS} | `top-sign-19` |
+| Equivalence of the final netlists | proved | tile and macro equivalent | `tile-sign-13`, `top-sign-19` and CI |
 
 ## Known weaknesses
 
@@ -77,27 +86,33 @@ named, which are recorded in `runs/`.
   the bench restarts with adaptation off.
 - The frequency term of the phase update, `rnd(f, 6)`, drops the
   fraction of `f`, so the loop settles with a small static phase error.
-- The hand-off SDCs source the sign-off command's helper for the port
-  budgets against the mean clock arrival.
 - Six mutants survive with reasons in `tb/README.rst`: a 32-bit counter's
   bit 27, resets and flags that no port shows, and the live phase read.
-- The port budgets count from one reference register near the mean
-  clock arrival, and each timer picks its own: the flow's repair session
-  (SS and FF loaded), its one-corner reports, flat timing and sign-off.
-  The registers' common clock path with a tile differs, so one exchange
-  output reads up to 14 ps apart between them (run `top-11`). The
-  exchange outputs are therefore padded to 25 ps of hold in the repair
-  session, and sign-off's reading governs.
+- The port budgets count from a named register at each corner, the one
+  nearest the mean clock arrival on sign-off's own parasitics
+  (`constraints/*_reference_corners.tcl`), and the layout stages from
+  one register for all corners, which lies up to 5.7 ps from the
+  macro's means (run `top-19`). A new layout needs the corner registers
+  renewed (`make port-reference`) before sign-off, or its `sdc` check
+  fails; `make check-reference` says when.
+- On the same reference register, sign-off's timer captures an
+  output's setup at the register's late arrival and its hold at the
+  early one, without common-path credit, while the flow's timer
+  captures setup at the early arrival and credits the common path. The
+  flow therefore reads the macro's exchange outputs 25 to 45 ps worse
+  than sign-off and its exchange inputs up to 10 ps better (run
+  `top-19`, record `runs/eq_top_7.rst`). Sign-off's reading governs; no
+  check fails on it.
 - The router's hold repair pads some paths by two to three times their
-  need. The ECO stage gives padding back on setup misses; the exchange
-  outputs are kept out of it and padded on purpose.
+  need, and its last pass pads ends that meet hold narrowly. The ECO
+  stage gives padding back on setup misses twice; the exchange outputs
+  are kept out of it and padded on purpose.
+- The kit ships no layout for the memories, so the macro's GDS holds
+  them as empty cells, and the hand-off's GDS check fails on them.
 - Each memory counts in the drop at its Liberty view's power plus the
   specification's estimate (9.7 mW for a 64x64 memory), because sign-off
   adds `macro_mw` to the view. That is above the specification's 2.0 mW,
   so the drop figure is pessimistic.
-- The hold repair of the tile's exchange outputs runs in a session with
-  both corners loaded, whose reference register differs from sign-off's,
-  so their hold at FF is read a few ps apart by the two.
 
 ## Layout of the repository
 
@@ -137,17 +152,21 @@ counts as signed off.
 `build/` holds every generated file. It can be a link to a folder
 elsewhere.
 
-Last `make signoff` from a clean clone, with an empty HOME: on commit
-`648fcfb` the tile was built and its whole sign-off gave SIGNOFF PASS
-(its DEF equal byte for byte to run `tile-8`), and then the macro's
-synthesis stopped because the tile's abstract was not yet among its
-prerequisites. Commit `a2f05d8` added it, and the remaining steps ran
-on in the same build: the macro's flow gave run `top-11` again (DEF and
-final netlist equal byte for byte), flat timing gave the same summary,
-and the reset, SLVT, pin and scan checks passed. The model comparison
-failed on its two listed arcs, and the macro's own comparison only ran
-once each step was made to run with `-k` (commit `db7def3`). The
-macro's whole sign-off in that build gave SIGNOFF PASS (30 checks,
-its figures equal to those recorded by `top-sign-11`), so `make signoff`
-fails only on the model comparison's two listed arcs.
+`make signoff TILE_SIGNOFF_RECORD=1 TOP_SIGNOFF_RECORD=1` also writes
+both levels' figures to `runs/signoff.csv`, against which later whole
+runs compare. After a layout change, `make port-reference
+PORT_REFERENCE_RUN=<run> PORT_REFERENCE_SIGNOFF_eq_top=<sign-off run>`
+names anew the registers that the port budgets count from, on the
+parasitics of a sign-off run of that layout (its timing group is
+enough), and `make check-reference` judges them.
 
+Last `make signoff` from a clean clone, with an empty HOME and an empty
+build folder: run `signoff-clean-2` on commit `fea96b4`, with both
+record options and no manual step. The tile's flow, its whole sign-off
+(SIGNOFF PASS, 27 checks, record written), its views, the macro's flow
+(DEF equal byte for byte to `top-19`) and 29 of the macro's sign-off
+checks passed; its deck and mutants, at 4 jobs, had not ended when
+this README was written. The tile's release run on the same build
+(`tile-release-13`) gave SIGNOFF PASS with the record compared. CI
+(`make -k ci` in a clean clone with an empty HOME) passed on commits
+`fea96b4` and `11141b3` in 27 and 31 minutes.
