@@ -3,18 +3,18 @@ eq_tile,bench_cycles,6240
 eq_tile,bench_symbols_per_cycle,16
 eq_tile,bench_window_end_ns,3875.24
 eq_tile,bench_window_start_ns,728.638
-eq_tile,cell_area_um2,2579.49
+eq_tile,cell_area_um2,2585.54
 eq_tile,core_area_um2,3528.36
 eq_tile,die_area_um2,3657.83
 eq_tile,excepted_endpoints,0
 eq_tile,exceptions,4
-eq_tile,hold_slack_ns,0.010635
+eq_tile,hold_slack_ns,0.012522
 eq_tile,period_ns,0.714
-eq_tile,power_mw,10.0815
-eq_tile,setup_slack_ns,0.013163
+eq_tile,power_mw,10.1363
+eq_tile,setup_slack_ns,0.010048
 eq_tile,synth_cells,18591
 eq_tile,timed_endpoints,10696
-eq_tile,wire_length_um,82712.9
+eq_tile,wire_length_um,83006.5
 eq_top,bench_cycles,6240
 eq_top,bench_symbols_per_cycle,16
 eq_top,bench_window_end_ns,3875.24
