@@ -236,8 +236,6 @@ timer reads 30 ps below sign-off. Every other listed margin grew.
 5. Failed or unchecked
 ======================
 
-- The macro's whole sign-off of ``top-19`` had not ended at landing
-  (section 6): its deck and mutants were still running.
 - The all-corner register of the macro's clk lies up to 5.7 ps from the
   means on ``top-19``; it serves only the layout stages and their repair.
 
@@ -258,13 +256,28 @@ byte to ``tile-13`` and ``top-19``. The tile's whole run:
 
 The tile's release run on the same build (``tile-release-13``) gave
 SIGNOFF PASS with 28 checks, the record compared. The macro's whole run
-(``top-sign-19``) passed slack, sdc, clocks, electrical, corners,
-parasitics, constrained, exceptions, routing (no marker), LVS, ir
-(1.08% VDD, 1.05% VSS), power, gatesim, equiv, rtl, crossings, bench,
-coverage, macros, grid, placement, size, structure, design and lock. It
-ran with the flow's 4 jobs, and its deck and mutants had judged 69 of
-209 windows and 70 of 146 proofs after two hours, so the run had not
-ended when the closure landed. Whole runs now take 8 jobs
-(``SIGNOFF_JOBS``). The macro's views, flat timing, the model comparison
-and the reference check (within 0.2 ps of the mean on sign-off's
-parasitics of ``top-19``) ran on the same layouts in the working build.
+(``top-sign-19``):
+
+::
+
+   PASS  slack        36 of 36 items passed
+   PASS  sdc          21 of 21 items passed
+   PASS  ir           2 of 2 items passed
+         pass drop/VDD 1.0754 % (at most 2), 7.53 mV at g_column[2].u_deskew.u_line.u_macro
+         pass drop/VSS 1.05 % (at most 2), 7.35 mV at g_column[1].u_deskew.u_line.u_macro
+   PASS  routing      6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 209 of the die's 1045 windows; --seed draws others
+   PASS  goals        2 of 2 items passed
+   figures: ... power_mw=272.66 setup_slack_ns=0.012127 hold_slack_ns=0.007808
+   SIGNOFF PASS eq_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+It ran with the flow's 4 jobs and took 2 h 33 min, most of it in the
+deck and the mutants; whole runs now take 8 jobs (``SIGNOFF_JOBS``).
+The steps after the macro's sign-off passed in the same run: its views,
+flat timing (summary equal to ``top-19``'s), the model comparison
+(worst arcs above), the reference check on sign-off's parasitics, the
+four-state reset at both levels, SLVT share (17.80% tile, 17.00% all
+levels), pin match (56 and 112 pairs) and scan shift (4 and 36 chains).
+``make signoff`` ended with exit 0 after 3 h 18 min.

@@ -44,5 +44,7 @@ top-16,2026-12-21,eq_top,GDS and views,-1.2,-1.3,10.3,0,0,-,2a16fb9,"padding tri
 top-17,2026-12-21,eq_top,GDS and views,-3.4,-3.6,10.4,0,0,-,2a16fb9,"exchange output padding kept as placed; the last hold repair padded 274 ends that met hold narrowly and a crossing read -3.4 ps"
 top-18,2026-12-21,eq_top,sign-off timing group,12.1,0.0,7.1,0,0,-,2a16fb9,"second trim after the last hold repair: flat setup +0.8 ps SS; sdc FAIL at FF with the corner registers of top-14 (top18-timing), PASS with those found on its own parasitics (top18b-timing)"
 top-19,2026-12-21,eq_top,sign-off timing group,12.1,0.0,7.8,0,0,-,fea96b4,"second trim 2 ps above the hold margin: sdc and clocks pass; flat setup +4.2 ps SS hold +10.3 ps FF; crossings +5.8 and +11.5 ps; model comparison worst 2.14 ps"
+tile-sign-13,2026-12-21,eq_tile,whole sign-off,10.0,0.0,12.5,0,0,2585.5,fea96b4,"in signoff-clean-2: SIGNOFF PASS, 27 checks; drop 0.081% VDD 0.079% VSS; 10.14 mW; die 3,657.8 um2 goal met; recorded"
 tile-release-13,2026-12-21,eq_tile,release sign-off,0.0,0.0,12.5,0,0,2585.5,fea96b4,"on the build of signoff-clean-2: SIGNOFF PASS, 28 checks, record compared"
-signoff-clean-2,2026-12-21,both,make signoff from a clean clone,12.1,0.0,7.8,-,0,-,fea96b4,"DEFs equal to tile-13 and top-19; tile whole sign-off PASS (setup +10.0 ps, hold +12.5 ps, 10.14 mW, drop 0.081%); macro 29 checks passed (drop 1.08% VDD 1.05% VSS, routing 0) but its deck and mutants, at 4 jobs, had not ended at landing"
+top-sign-19,2026-12-21,eq_top,whole sign-off,12.1,0.0,7.8,-,0,5269.8,fea96b4,"in signoff-clean-2: SIGNOFF PASS, 29 checks; drc 0 judged markers in 209 of 1045 windows; routing 0; drop 1.08% VDD 1.05% VSS; 272.7 mW; skew 38.1 ps; die 103,411 um2 goal met; recorded"
+signoff-clean-2,2026-12-21,both,make signoff from a clean clone,12.1,0.0,7.8,-,0,5269.8,fea96b4,"fresh clone, empty HOME and build, both record options, exit 0 after 3 h 18 min: DEFs equal to tile-13 and top-19; SIGNOFF PASS at both levels (tile 27 checks, macro 29); flat timing, model comparison (worst 3.11 ps), reference, reset, SLVT 17.00% all levels, pins and scan pass"

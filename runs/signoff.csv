@@ -19,16 +19,16 @@ eq_top,bench_cycles,6240
 eq_top,bench_symbols_per_cycle,16
 eq_top,bench_window_end_ns,3875.24
 eq_top,bench_window_start_ns,728.638
-eq_top,cell_area_um2,5240.23
+eq_top,cell_area_um2,5269.82
 eq_top,core_area_um2,102616
 eq_top,die_area_um2,103411
 eq_top,excepted_endpoints,82
 eq_top,exceptions,8
-eq_top,hold_slack_ns,0.007316
+eq_top,hold_slack_ns,0.007808
 eq_top,max_delays_ns,0.714
 eq_top,period_ns,0.714
-eq_top,power_mw,272.605
-eq_top,setup_slack_ns,0.010582
-eq_top,synth_cells,18730
+eq_top,power_mw,272.663
+eq_top,setup_slack_ns,0.012127
+eq_top,synth_cells,18622
 eq_top,timed_endpoints,29996
-eq_top,wire_length_um,511555
+eq_top,wire_length_um,508098
