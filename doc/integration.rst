@@ -18,10 +18,9 @@ The layout described here is tile run ``tile-13`` and macro run
 ``top-19``, built from commit ``fea96b4``. Each figure names the run that
 read it, ``top-19`` for the flow's reports, flat timing and the hand-off
 views and ``top19-timing`` for sign-off timing. Power and drop come from
-the last whole sign-off run, ``top-sign-11`` on the earlier layout
-``top-11`` with tile ``tile-8``, and will be replaced by the figures of the
-next whole run. Figures marked (estimate) rest on the memories'
-typical-only Liberty views.
+the whole sign-off runs ``tile-sign-13`` and ``top-sign-19`` of the same
+layouts. Figures marked (estimate) rest on the memories' typical-only
+Liberty views.
 
 1. Placement and Abutment
 =========================
@@ -329,34 +328,30 @@ testbench workload's power at TT.
    ==========================================  =========  ============
    Item                                        Power      Run
    ==========================================  =========  ============
-   ``eq_tile``                                 10.08 mW   tile-8
-   Each tile in the macro's drop analysis      10.09 mW   top-sign-11
-   Nine memories together (estimate)           83.8 mW    top-sign-11
-   ``eq_top`` with its tiles (estimate)        272.6 mW   top-sign-11
+   ``eq_tile``                                 10.14 mW   tile-sign-13
+   ``eq_top`` with its tiles (estimate)        272.7 mW   top-sign-19
    ==========================================  =========  ============
 
 Each memory counts at its typical Liberty view's power plus the
 specification's estimate of 2.0 mW for a 64x64 and 2.5 mW for a 256x64
-memory. The top's own cells take the remaining 27.4 mW, and four copies
-draw 1,090 mW (estimate).
+memory. Four copies draw 1,091 mW (estimate).
 
 The drop limit of 2.5% per rail is shared as 0.5% inside the tile and 2.0%
 in the top, because the drops add. The drop of each level and their sum
-are given below. The tile's figure is its worse rail and is counted on
-both.
+are given below. The tile's figures are 0.081% on VDD and 0.079% on VSS.
 
 .. table:: Static drop, % of the supply
 
    ==================================  =========  =========  ========  ============
    Level                               VDD        VSS        Limit     Run
    ==================================  =========  =========  ========  ============
-   Tile                                0.09       0.09       0.5       tile-8
-   Top, tiles counted (estimate)       1.07       1.05       2.0       top-sign-11
-   Together (estimate)                 1.16       1.14       2.5
+   Tile                                0.08       0.08       0.5       tile-sign-13
+   Top, tiles counted (estimate)       1.08       1.05       2.0       top-sign-19
+   Together (estimate)                 1.16       1.13       2.5
    ==================================  =========  =========  ========  ============
 
 The top's worst points lie at the deskew memories, 7.5 mV on VDD in
-column 2 and 7.36 mV on VSS in column 1 (top-sign-11).
+column 2 and 7.35 mV on VSS in column 1 (top-sign-19).
 
 8. Hand-off Views
 =================
@@ -436,6 +431,3 @@ below.
 - The hand-off SDCs are written per mode and corner, because the register
   nearest the mean clock arrival differs between corners. A run at one
   corner must read that corner's SDC.
-- Power and drop come from ``top-sign-11`` on layout ``top-11`` with tile
-  ``tile-8``. A whole sign-off run of ``tile-13`` and ``top-19`` has not
-  yet been made.

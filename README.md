@@ -58,7 +58,7 @@ that made it. The closure runs are recorded in `runs/eq_top_7.rst` and
 | Router violations | 0 | tile 0; macro 0 in the router's own check and in sign-off's | `tile-sign-13`, `top-19`, `top-sign-19` |
 | DRC deck | no class beyond a stock block's | tile 0 judged markers; macro 0 judged markers in 209 of 1045 windows | `tile-sign-13`, `top-sign-19` |
 | Port buffers | every switching port | 0 ports without a buffer, 112 of 112 exchange outputs buffered | `top-sign-19` |
-| SLVT share | at most 28% | tile 17.80%, macro top 11.13% | `check-vt`, `signoff-clean-2` |
+| SLVT share | at most 28% | tile 17.80%, macro top 11.13%, all levels 17.00% | `check-vt`, `signoff-clean-2` |
 | Liberty against routed STA | within 10 ps | tile 1.75 ps SS, 3.11 TT, 1.36 FF; macro 2.14 ps SS, 1.83 TT, 1.50 FF (every port arc) | `check-models`, `signoff-clean-2` |
 | Port budget reference | nearest the mean at each corner | within 1 ps of the nearest register (sign-off's parasitics); sdc check passes | `check-reference`, `top-sign-19` |
 | Exchange pins of the macro's LEF | identical offsets and layers | 112 pairs on M4 at identical offsets | `check-pins`, `signoff-clean-2` |
