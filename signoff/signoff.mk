@@ -40,3 +40,19 @@ signoff:
 	        PORT_REFERENCE_SIGNOFF_eq_top=$(TOP_SIGNOFF_RUN) || { echo "signoff: $$step failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# ================================================================
+# Release
+# ================================================================
+
+# The release bars at both levels on the build as it stands: every
+# check runs again and nothing may be open. No layout step runs here,
+# so it follows make signoff on the same build.
+.PHONY: release
+release:
+	@status=0; \
+	for level in eq_tile eq_top; do \
+	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_RUNS)/$${level}_release \
+	        || { echo "release: $$level failed"; status=1; }; \
+	done; \
+	exit $$status
