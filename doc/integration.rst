@@ -14,12 +14,17 @@ on ``clk`` (714 ps) and ``aclk`` (1,428 ps). The chip places four copies in
 a row, abutted on their short edges, and copy ``n`` serves carriers ``8n``
 to ``8n+7``.
 
-The layout described here is tile run ``tile-13`` and macro run
-``top-19``, built from commit ``fea96b4``. Each figure names the run that
-read it, ``top-19`` for the flow's reports, flat timing and the hand-off
-views and ``top19-timing`` for sign-off timing. Power and drop come from
+The notes describe release 1.0. Its layout is tile run ``tile-13`` and
+macro run ``top-19``, built from commit ``fea96b4`` and rebuilt by the
+clean ``make signoff`` run ``signoff-clean-3`` of commit ``e1ef8a5``,
+with every recorded figure equal. The hand-off views were written from
+that run's databases (hand-off ``handoff-2``), and its release runs are
+``tile-release-15`` and ``top-release-1``. Each figure names the run that
+read it, ``top-19`` for the flow's reports, flat timing and the views'
+checks and ``top19-timing`` for sign-off timing. Power and drop come from
 the whole sign-off runs ``tile-sign-13`` and ``top-sign-19`` of the same
-layouts. Figures marked (estimate) rest on the memories' typical-only
+layouts, which ``tile-sign-13b`` and ``top-sign-19b`` of the release
+build read again with every figure equal. Figures marked (estimate) rest on the memories' typical-only
 Liberty views.
 
 1. Placement and Abutment
@@ -357,18 +362,20 @@ column 2 and 7.35 mV on VSS in column 1 (top-sign-19).
 =================
 
 ``make handoff`` writes the views below into ``build/handoff/`` from the
-routed build of ``top-19``. ``MANIFEST`` lists each file with its size,
-SHA-256 and writing commit, and records that the working tree held
-uncommitted changes when the views were written.
+routed build and never runs a layout stage. Those of release 1.0 were
+written from the build of ``signoff-clean-3`` at commit ``e1ef8a5`` with
+a clean working tree (``handoff-2``). ``MANIFEST`` lists each file with
+its size, SHA-256 and writing commit, and the verdict of each check below.
 
 .. table:: Hand-off files
 
    ==================================  ===============================================
    File                                Contents
    ==================================  ===============================================
-   ``eq_top.gds``                      layout with the tiles and fill merged
+   ``eq_top.gds``                      layout with the tiles and fill merged, the
+                                       file that sign-off judged
    ``eq_top.lef``                      abstract with outline, pins, obstructions and
-                                       supply pins
+                                       supply pins on M8 and M9
    ``eq_top_SS.lib`` and TT, FF        timing views, one per corner
    ``eq_top.v``, ``eq_top.spef``       routed macro and its parasitics
    ``eq_tile.v``, ``eq_tile.spef``     routed tile and its parasitics
@@ -391,18 +398,27 @@ unset, so a budget is changed by editing its line. A flat timing run reads
 both netlists and both parasitic files as *Sneezeweed-EQ Hand-off Views*,
 section 2, shows.
 
-The Liberty views agree with routed timing within 2.2 ps on every port arc
-at SS, TT and FF (top-19). The hand-off's own checks give the results
-below.
+Each timing view was written by a timer run with only its own corner
+loaded, so the FF view keeps the fast clock-to-output. The views agree
+with routed timing within 2.2 ps on every port arc at SS, TT and FF
+(model comparison of ``signoff-clean-3``, which read the views that
+``handoff-2`` copies). The hand-off's own checks give
+the results below.
 
-.. table:: Checks of the views (top-19)
+.. table:: Checks of the views (handoff-2)
 
    ==============  ======  ========================================================
    Check           Result  Finding
    ==============  ======  ========================================================
-   gds cells       FAIL    both memory cells are empty (section 9)
-   lef abstract    FAIL    ``VDD`` and ``VSS`` have no shape on M8 (section 9)
+   gds cells       FAIL    every tile and memory is placed, but both memory
+                           cells are empty (section 9)
+   lef abstract    PASS    outline equal to the DEF's die, every signal pin on
+                           M4 or M5, obstructions on M1 to M7, ``VDD`` and
+                           ``VSS`` on M8 and M9
    pin match       PASS    112 exchange pairs at identical offsets on M4
+   sdc match       PASS    equal setup and hold slack on every timed port
+                           under the project's and the stand-alone SDC, func
+                           and shift at SS and FF (largest difference 0.0 ps)
    ==============  ======  ========================================================
 
 9. Known Limitations
@@ -412,9 +428,6 @@ below.
   ``fakeregfile_64x64`` and ``fakeram_256x64`` as empty cells. The chip's
   GDS merge must supply their layout, and the gds cells check fails until
   then.
-- The LEF's supply pins are on M9 only. The M8 straps are written as
-  obstructions, so the lef abstract check fails on the missing M8 shapes.
-  The chip reaches the mesh on M9 through its bumps.
 - The memories have typical Liberty views only. Every SDC derates their
   cells by 10% each way, which stands in for their corners. Figures that
   rest on them are marked as estimates, among them the worst hold at FF,

@@ -45,6 +45,14 @@ top-17,2026-12-21,eq_top,GDS and views,-3.4,-3.6,10.4,0,0,-,2a16fb9,"exchange ou
 top-18,2026-12-21,eq_top,sign-off timing group,12.1,0.0,7.1,0,0,-,2a16fb9,"second trim after the last hold repair: flat setup +0.8 ps SS; sdc FAIL at FF with the corner registers of top-14 (top18-timing), PASS with those found on its own parasitics (top18b-timing)"
 top-19,2026-12-21,eq_top,sign-off timing group,12.1,0.0,7.8,0,0,-,fea96b4,"second trim 2 ps above the hold margin: sdc and clocks pass; flat setup +4.2 ps SS hold +10.3 ps FF; crossings +5.8 and +11.5 ps; model comparison worst 2.14 ps"
 tile-sign-13,2026-12-21,eq_tile,whole sign-off,10.0,0.0,12.5,0,0,2585.5,fea96b4,"in signoff-clean-2: SIGNOFF PASS, 27 checks; drop 0.081% VDD 0.079% VSS; 10.14 mW; die 3,657.8 um2 goal met; recorded"
-tile-release-13,2026-12-21,eq_tile,release sign-off,0.0,0.0,12.5,0,0,2585.5,fea96b4,"on the build of signoff-clean-2: SIGNOFF PASS, 28 checks, record compared"
+tile-release-13,2026-12-21,eq_tile,release sign-off,10.0,0.0,12.5,0,0,2585.5,fea96b4,"on the build of signoff-clean-2: SIGNOFF PASS, 28 checks, record compared"
 top-sign-19,2026-12-21,eq_top,whole sign-off,12.1,0.0,7.8,-,0,5269.8,fea96b4,"in signoff-clean-2: SIGNOFF PASS, 29 checks; drc 0 judged markers in 209 of 1045 windows; routing 0; drop 1.08% VDD 1.05% VSS; 272.7 mW; skew 38.1 ps; die 103,411 um2 goal met; recorded"
 signoff-clean-2,2026-12-21,both,make signoff from a clean clone,12.1,0.0,7.8,-,0,5269.8,fea96b4,"fresh clone, empty HOME and build, both record options, exit 0 after 3 h 18 min: DEFs equal to tile-13 and top-19; SIGNOFF PASS at both levels (tile 27 checks, macro 29); flat timing, model comparison (worst 3.11 ps), reference, reset, SLVT 17.00% all levels, pins and scan pass"
+tile-release-14,2026-12-21,eq_tile,release sign-off,10.0,0.0,12.5,0,0,2585.5,e1ef8a5,"make release on the build of signoff-clean-2: SIGNOFF PASS, 28 checks, record compared"
+handoff-1,2026-12-21,eq_top,hand-off views,-,-,-,-,-,-,e1ef8a5,"make handoff on the build of signoff-clean-2, clean tree: 18 files and manifest; lef abstract and pin match PASS, gds cells FAIL (memories empty in the kit); sdc match PASS at 0.0 ps in func and shift at SS and FF, bad SDC rejected; balancing 434.0 / 329.1 / 274.9 ps; model comparison of the views PASS (macro worst 2.14 ps, tile 3.11)"
+tile-sign-13b,2026-12-21,eq_tile,whole sign-off,10.0,0.0,12.5,0,0,2585.5,e1ef8a5,"in signoff-clean-3: SIGNOFF PASS, 27 checks (lock not applicable: it ran before the lock was in reach); record 18 of 18 equal"
+tile-release-15,2026-12-21,eq_tile,release sign-off,10.0,0.0,12.5,0,0,2585.5,e1ef8a5,"on the build of signoff-clean-3, 6 jobs, beside the macro's flow: SIGNOFF PASS, 28 checks, record 18 of 18 equal"
+top-sign-19b,2026-12-21,eq_top,whole sign-off,12.1,0.0,7.8,-,0,5269.8,e1ef8a5,"in signoff-clean-3: SIGNOFF PASS, 30 checks with the lock; drc 0 judged markers in 209 of 1045 windows; routing 0; mutants 96.7% and 85.0%; record 19 of 19 equal"
+top-release-1,2026-12-21,eq_top,release sign-off,12.1,0.0,7.8,-,0,5269.8,e1ef8a5,"on the build of signoff-clean-3, 7 jobs, beside top-sign-19b: SIGNOFF PASS, 30 checks, record 19 of 19 equal; drc 0 judged markers in 209 of 1045 windows"
+signoff-clean-3,2026-12-21,both,make signoff from a clean clone,12.1,0.0,7.8,-,0,5269.8,e1ef8a5,"fresh clone, empty HOME and build, no record option, exit 0 after 3 h 40 min with the release runs beside it: SIGNOFF PASS at both levels (tile 27, macro 30), records equal; flat timing, model comparison (worst 3.11 ps), reference, reset, SLVT 17.00% all levels, pins and scan pass"
+handoff-2,2026-12-21,eq_top,hand-off views,-,-,-,-,-,-,e1ef8a5,"make handoff on the build of signoff-clean-3, clean tree: 18 files and manifest; lef abstract and pin match PASS, gds cells FAIL (memories empty in the kit); sdc match PASS at 0.0 ps in func and shift at SS and FF, bad SDC rejected; balancing 434.0 / 329.1 / 274.9 ps"

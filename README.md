@@ -20,23 +20,35 @@ The specification is `doc/plan.rst`, the ports and registers are in
 
 ## Status
 
-Both levels are signed off from one clean `make signoff` of commit
-`fea96b4` (run `signoff-clean-2`, a fresh clone with an empty HOME and
-an empty build folder, both record options, no manual step). It
-rebuilt both layouts byte for byte (DEF) as runs `tile-13` and `top-19`
-of the working build. The tile's whole sign-off gives SIGNOFF PASS (run
-`tile-sign-13`, 27 checks; its release run `tile-release-13` on the same
-build passes 28 with the record compared), and so does the macro's (run
-`top-sign-19`, 29 checks): drc with no judged marker in 209 of 1045
-windows, routing with no marker, LVS, drop, electrical, slack, sdc,
-clocks, mutants, the die-area goal and levels, which reads the tile's
-PASS. Flat timing, the clock report, the model comparison (every port arc within 3.2 ps at SS, TT and FF at both levels), the reference check, the four-state reset, SLVT share, pin match and scan shift through all 36 chains pass in the same run. `signoff/pending` is empty. The RTL is frozen at
-commit `b24bfd3`; a later RTL change needs a reason from a report, a
-review or a failing test, named in its commit message.
+Release 1.0 is the commit tagged `v1.0`. Its build is one clean
+`make signoff` of commit `e1ef8a5` (run `signoff-clean-3`, a fresh
+clone with an empty HOME and an empty build folder, no manual step); the
+tagged commit adds only documents and run records to `e1ef8a5`. That run
+rebuilt the layouts of tile run `tile-13` and macro run `top-19` (first
+built at `fea96b4`, rebuilt byte for byte in `signoff-clean-2`), and
+sign-off found every recorded figure of both levels equal. The tile's
+whole sign-off gives SIGNOFF PASS (run `tile-sign-13b`, 27 checks), and
+so does the macro's (run `top-sign-19b`, 30 checks): drc with no judged
+marker in 209 of 1045 windows, routing with no marker, LVS, drop,
+electrical, slack, sdc, clocks, mutants, the die-area goal and levels,
+which reads the tile's PASS. Flat timing, the clock report, the model
+comparison (every port arc within 3.2 ps at SS, TT and FF at both
+levels), the reference check, the four-state reset, SLVT share, pin
+match and scan shift through all 36 chains pass in the same run. On
+that build the release runs pass at both levels and `make handoff`
+writes every hand-off view (section Release 1.0). `signoff/pending` is
+empty. The RTL is frozen at commit `b24bfd3`; a later RTL change needs a
+reason from a report, a review or a failing test, named in its commit
+message.
 
 The table gives each target against its measured figure and the run
-that made it. The closure runs are recorded in `runs/eq_top_7.rst` and
-`runs/runs.csv`.
+that first made it on the layouts of release 1.0. Each figure was read
+again on the release build of `signoff-clean-3` (its whole sign-off runs
+`tile-sign-13b` and `top-sign-19b`, the flow's reports, flat timing, the
+clock report and the own checks) and found equal, except the tile's
+left-against-right exchange figure, which this table had given as
+0.4 ps and the tile's clock report gives as 0.3 ps at SS. The closure
+runs are recorded in `runs/eq_top_7.rst` and `runs/runs.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -52,7 +64,7 @@ that made it. The closure runs are recorded in `runs/eq_top_7.rst` and
 | Skew over every register | at most 120 ps | 39.4 ps at SS (60.7 ps flat, 38.1 ps sign-off) | `top-19` clock report and flat timing, `top-sign-19` |
 | Columns 0 and 7 clock pins | within 15 ps | 1.9 ps at SS | `top-19` clock report |
 | Macro left- against right-edge exchange registers | within 30 ps | 3.4 ps at SS, 2.9 TT, 2.7 FF | `top-19` flat timing |
-| Tile left against right exchange group | within 10 ps | 0.4 ps at SS | `tile-13` clock report |
+| Tile left against right exchange group | within 10 ps | 0.3 ps at SS, 0.1 TT, 0.1 FF (mean against mean) | `tile-13` clock report, read in `signoff-clean-3` |
 | Tile drop | at most 0.5% | 0.081% VDD, 0.079% VSS | `tile-sign-13` |
 | Macro drop | at most 2.0% | 1.08% VDD, 1.05% VSS, at 272.7 mW | `top-sign-19` |
 | Router violations | 0 | tile 0; macro 0 in the router's own check and in sign-off's | `tile-sign-13`, `top-19`, `top-sign-19` |
@@ -66,10 +78,51 @@ that made it. The closure runs are recorded in `runs/eq_top_7.rst` and
 | Tile outline | at most 3,660 um2 (goal) | 60.48 um square, 3,657.8 um2 | `tile-sign-13` goals |
 | Channels | at most 10 um | 8.208 um | `top-1` |
 | Tile utilization | 68% at the start | 68% at the start | `tile-13` |
-| Cells as placed | about 340,000 | 16 x 20,693 + 44,881 = 375,969 | `tile-13`, `top-19` |
+| Cells as placed | about 340,000 | 16 x 19,695 + 33,827 = 348,947 after placement, 16 x 20,693 + 44,881 = 375,969 as routed (taps counted) | `tile-13`, `top-19` |
 | Line and branch coverage | at least 90% | 98.5% and 97.5% | `top-sign-19` |
 | Mutants | 26 of 30, 14 of 20 in control | tile 96.7% and 95.0%, macro 96.7% and 85.0%: bars met at both levels | `tile-sign-13`, `top-sign-19` |
 | Equivalence of the final netlists | proved | tile and macro equivalent | `tile-sign-13`, `top-sign-19` and CI |
+
+## Release 1.0
+
+Release 1.0 was judged on the build of `signoff-clean-3`: the clean
+`make signoff` of commit `e1ef8a5`, followed on the same build by
+`make handoff` and its SDC check. Since `fea96b4` that commit changed no
+RTL, constraint, layout stage or sign-off configuration, only the
+post-process of the macro's abstract, the hand-off rules, the sign-off
+job count, the `release` target and documents. The tagged commit adds
+documents and run records to it. The release runs ran beside
+`make signoff` on the same build, each once its level's layout was
+complete; neither writes into the layouts. The record is
+`runs/release_1.rst`.
+
+| Item | Result | Run |
+|---|---|---|
+| Clean clone, `make signoff` at `e1ef8a5` | exit 0 after 3 h 40 min; SIGNOFF PASS at both levels (tile 27 checks, macro 30), every recorded figure equal; flat timing, model comparison, reference, reset, SLVT share, pin match and scan pass | `signoff-clean-3` |
+| Tile release (`--release`) | SIGNOFF PASS, 28 checks, figures equal to the record | `tile-release-15` |
+| Macro release (`--release`) | SIGNOFF PASS, 30 checks, figures equal to the record; drc with no judged marker in 209 of 1045 windows, routing with no marker | `top-release-1` |
+| Hand-off views (`make handoff`) | all 18 files and `MANIFEST`, written at `e1ef8a5` with a clean tree | `handoff-2` |
+| LEF abstract check | PASS: outline, 1159 signal pins on M4 and M5, obstructions on M1 to M7, VDD and VSS on M8 and M9 | `handoff-2` |
+| Exchange pin match | PASS: 112 pairs at identical offsets on M4 | `handoff-2` |
+| Stand-alone SDC against the project's | PASS: equal setup and hold slack on every timed port, func and shift at SS and FF (largest difference 0.0 ps); a 10 ps change of one budget is caught alone | `handoff-2` |
+| Model comparison of the Liberty views | PASS at SS, TT and FF: macro 4288 arcs, worst 2.14, 1.83 and 1.50 ps; tile 980 arcs, worst 1.75, 3.11 and 1.36 ps (limit 10 ps) | `signoff-clean-3` |
+| Balancing figure | 434.0 ps SS, 329.1 ps TT, 274.9 ps FF at the `clk` reference register | `handoff-2` |
+| GDS check | FAIL: every tile and memory is placed, but the kit has no layout of the two memories, so their cells are empty | `handoff-2` |
+
+So both levels sign off, and the model comparison and the pin match
+pass, which is the specification's bar for the release. Open at the
+release are the memories' layout in the GDS (the kit ships none) and the
+weaknesses below.
+
+The planned size of about 340,000 cells as placed was an estimate.
+`TAPS` = 3 is nearest to it: the macro holds 348,947 cells after
+placement and 375,969 as routed, taps counted (runs `tile-13` and
+`top-19`). With each tile scaled by its synthesized size at the first
+synthesis (`runs/sizing.rst`) and the top unchanged, `TAPS` = 2 would
+give about 270,000 cells after placement and 293,000 as routed, and
+`TAPS` = 4 about 403,000 and 432,000. The corrected size of the
+design is therefore 349,000 cells after placement and 376,000 as
+routed.
 
 ## Known weaknesses
 
@@ -139,7 +192,9 @@ counts as signed off.
 | `make -k ci` | the test command: lock, design, bench, coverage and mutants at both levels, both levels' flow at full size through detailed routing with equivalence and early sign-off, and the own checks with their bad inputs |
 | `make all` | every result of both levels from the committed files |
 | `make signoff` | every level to GDS, the whole sign-off of each, the macro's views, flat timing and the own checks |
-| `make handoff` | GDS, LEF, Liberty, netlists, parasitics, SDCs, pin plan and clock latency report in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty, netlists, parasitics, SDCs, pin plan and clock latency report in `build/handoff/`, with their manifest and checks |
+| `make handoff-check-sdc` | the stand-alone SDCs against the project's, port by port on the routed macro |
+| `make release` | the release runs of sign-off at both levels on the build of `make signoff` |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 
 `build/` holds every generated file. It can be a link to a folder
@@ -154,7 +209,11 @@ parasitics of a sign-off run of that layout (its timing group is
 enough), and `make check-reference` judges them.
 
 Last `make signoff` from a clean clone, with an empty HOME and an empty
-build folder: run `signoff-clean-2` on commit `fea96b4`, with both
-record options and no manual step. It ran 3 h 18 min and ended with exit 0: both DEFs equal byte for byte to `tile-13` and `top-19`, SIGNOFF PASS at both levels with their figures written to `runs/signoff.csv`, and every own check passing. CI (`make -k ci` in a
-clean clone with an empty HOME) passed on commits `fea96b4` and
-`11141b3` in 27 and 31 minutes.
+build folder: run `signoff-clean-3` on commit `e1ef8a5`, with no record
+option and no manual step. It ran 3 h 40 min, with the release runs
+beside it, and ended with exit 0: SIGNOFF PASS at both levels with every
+figure equal to `runs/signoff.csv`, and every own check passing. The
+run before it, `signoff-clean-2` on `fea96b4` with both record options,
+rebuilt both DEFs byte for byte as `tile-13` and `top-19` and wrote the
+record. CI (`make -k ci` in a clean clone with an empty HOME) passed on
+commit `e1ef8a5` in 39 minutes.
