@@ -17,8 +17,8 @@ manual step. Since ``fea96b4`` (the commit of ``signoff-clean-2``) that
 commit changed no RTL, constraint, layout stage or sign-off
 configuration, only the post-process of the macro's abstract, the
 hand-off rules, the sign-off job count, the ``release`` target and
-documents. The tagged commit adds documents and run records to
-``e1ef8a5``.
+documents. Commit ``e1ef8a5`` is release 1.0 and carries the annotated
+tag ``v1.0``; the commits after it add only this record and documents.
 
 ``signoff-clean-3`` started at 19:42 UTC and ended with exit 0 after
 3 h 40 min. It rebuilt the tile and the macro through GDS and views,

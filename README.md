@@ -20,10 +20,11 @@ The specification is `doc/plan.rst`, the ports and registers are in
 
 ## Status
 
-Release 1.0 is the commit tagged `v1.0`. Its build is one clean
-`make signoff` of commit `e1ef8a5` (run `signoff-clean-3`, a fresh
-clone with an empty HOME and an empty build folder, no manual step); the
-tagged commit adds only documents and run records to `e1ef8a5`. That run
+Release 1.0 is commit `e1ef8a5`, tagged `v1.0`: the commit that its
+hand-off manifest names. Its build is one clean `make signoff` of that
+commit (run `signoff-clean-3`, a fresh clone with an empty HOME and an
+empty build folder, no manual step); the commits after it add only
+documents and run records. That run
 rebuilt the layouts of tile run `tile-13` and macro run `top-19` (first
 built at `fea96b4`, rebuilt byte for byte in `signoff-clean-2`), and
 sign-off found every recorded figure of both levels equal. The tile's
@@ -90,11 +91,11 @@ Release 1.0 was judged on the build of `signoff-clean-3`: the clean
 `make handoff` and its SDC check. Since `fea96b4` that commit changed no
 RTL, constraint, layout stage or sign-off configuration, only the
 post-process of the macro's abstract, the hand-off rules, the sign-off
-job count, the `release` target and documents. The tagged commit adds
-documents and run records to it. The release runs ran beside
-`make signoff` on the same build, each once its level's layout was
-complete; neither writes into the layouts. The record is
-`runs/release_1.rst`.
+job count, the `release` target and documents. It carries the tag
+`v1.0`; the commits after it add only this record and the documents.
+The release runs ran beside `make signoff` on the same build, each once
+its level's layout was complete; neither writes into the layouts. The
+record is `runs/release_1.rst`.
 
 | Item | Result | Run |
 |---|---|---|
