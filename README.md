@@ -217,4 +217,4 @@ figure equal to `runs/signoff.csv`, and every own check passing. The
 run before it, `signoff-clean-2` on `fea96b4` with both record options,
 rebuilt both DEFs byte for byte as `tile-13` and `top-19` and wrote the
 record. CI (`make -k ci` in a clean clone with an empty HOME) passed on
-commit `e1ef8a5` in 39 minutes.
+commits `e1ef8a5` and `d378cb6` in 39 and 33 minutes.
