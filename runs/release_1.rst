@@ -17,15 +17,19 @@ manual step. Since ``fea96b4`` (the commit of ``signoff-clean-2``) that
 commit changed no RTL, constraint, layout stage or sign-off
 configuration, only the post-process of the macro's abstract, the
 hand-off rules, the sign-off job count, the ``release`` target and
-documents. Commit ``e1ef8a5`` is release 1.0 and carries the annotated
-tag ``v1.0``; the commits after it add only this record and documents.
+documents. Commit ``e1ef8a5`` is release 1.0. No tag is kept in the
+repository, so the commit names the release; the commits after it add
+only this record and documents.
 
 ``signoff-clean-3`` started at 19:42 UTC and ended with exit 0 after
 3 h 40 min. It rebuilt the tile and the macro through GDS and views,
 and both whole sign-off runs passed with every recorded figure equal to
 ``runs/signoff.csv`` (record check 18 of 18 for the tile, 19 of 19 for
-the macro): ``tile-sign-13b`` with 27 checks and ``top-sign-19b`` with
-30. Flat timing, the model comparison, the reference check, the
+the macro): ``tile-sign-13b`` with 27 checks passed and the lock check
+not applicable, since the lock was out of reach of the clone when it
+started, and ``top-sign-19b`` with 30 passed. A whole tile run with the
+lock in reach counts 28 (``tile-release-15``, and ``tile-sign-13c`` on a
+rebuild of ``e1ef8a5``). Flat timing, the model comparison, the reference check, the
 four-state reset, SLVT share, pin match and scan shift through all 36
 chains passed in the same run, with the figures that the README gives
 for ``top-19`` and ``signoff-clean-2``: flat setup +4.2 ps at SS, hold
@@ -165,3 +169,53 @@ the same as ``handoff-1``.
 
 The hand-off views were not read by a chip-level flow, and no GDS of the
 memories was merged, since the kit has none.
+
+5. Rebuild of Release 1.0
+=========================
+
+The build of ``signoff-clean-3`` did not survive, so release 1.0 was
+rebuilt from its commit on 2026-12-22 as run ``rebuild-1``: a fresh clone
+of ``e1ef8a5`` and an empty build folder, the flow of both levels through
+GDS and views, then ``make handoff`` (``handoff-3``) and the tile's whole
+sign-off (``tile-sign-13c``).
+
+``tile-sign-13c`` gave SIGNOFF PASS with 28 checks passed, the lock among
+them, and the record check found all 18 figures equal: setup +10.0 ps at
+SS and hold +12.5 ps at FF, as ``tile-sign-13``. The routed files of the
+rebuild have these SHA-256 sums, against which later rebuilds of the 1.0
+layouts compare.
+
+.. table:: Routed files of rebuild-1
+
+   =====================  ==================================================================
+   File                   SHA-256
+   =====================  ==================================================================
+   eq_tile/6_final.def    ``846e6aca05901f020d5e38935b4d19c4885877d856bd77f4153117991d183349``
+   eq_tile/6_final.v      ``73520d93225462384c4218d1da2b82df7d6fc53d41b57e4a42a38ae1a8a3506e``
+   eq_tile/6_final.gds    ``cb45f732c65a2ed33fbc82f0c6a52fde9827b5965e6f4d4724a5bb3e3fdef646``
+   eq_top/6_final.def     ``8d9aa5488ed9428f40c7a5bbacdc11234cc615ceba593d79d6ecc0ab389b414b``
+   eq_top/6_final.v       ``e3dcfc762847659a1bfe922163d5e3ab18ec0b5e77ae91811e426135d70f9e08``
+   =====================  ==================================================================
+
+The hand-off manifest of ``handoff-3`` is kept as
+``runs/release_1_manifest.txt``, written by ``make handoff`` with a clean
+tree at ``e1ef8a5``. The manifest of ``handoff-2`` was not kept, so the
+two could not be compared; the hand-off's README and the manifest name
+the date of writing, so their sums differ between runs by that alone.
+Later releases compare their hand-off against this manifest.
+
+Equivalence, as sign-off judged it, is not one proof throughout.
+
+.. table:: Equivalence of release 1.0
+
+   ======  ==========================================  ==================================================================
+   Level   ``equiv``: final netlist against synthesis  ``rtl``: final netlist against the RTL
+   ======  ==========================================  ==================================================================
+   Tile    proved, every compare point                 7,485 of 7,958 compare points proved; 473 (registers of
+                                                       ``u_back_rotate``) rest on 20,000 random cycles
+   Macro   proved, every compare point                 proved, every compare point (tiles and memories at their pins)
+   ======  ==========================================  ==================================================================
+
+The tile figures are those of ``tile-sign-13c``, the macro's of a run of
+the two checks alone on the rebuild (``top-equiv-1``). Both compare with
+``scan_en`` held at 0 and leave the scan outputs out.

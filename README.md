@@ -20,15 +20,17 @@ The specification is `doc/plan.rst`, the ports and registers are in
 
 ## Status
 
-Release 1.0 is commit `e1ef8a5`, tagged `v1.0`: the commit that its
-hand-off manifest names. Its build is one clean `make signoff` of that
+Release 1.0 is commit `e1ef8a5`, the commit that its hand-off
+manifest names; no tag is kept in the repository. Its build is one clean `make signoff` of that
 commit (run `signoff-clean-3`, a fresh clone with an empty HOME and an
 empty build folder, no manual step); the commits after it add only
 documents and run records. That run
 rebuilt the layouts of tile run `tile-13` and macro run `top-19` (first
 built at `fea96b4`, rebuilt byte for byte in `signoff-clean-2`), and
 sign-off found every recorded figure of both levels equal. The tile's
-whole sign-off gives SIGNOFF PASS (run `tile-sign-13b`, 27 checks), and
+whole sign-off gives SIGNOFF PASS (run `tile-sign-13b`, 27 checks
+passed and the lock not applicable, as the lock was out of reach of
+the clone; 28 with the lock in `tile-release-15` and `tile-sign-13c`), and
 so does the macro's (run `top-sign-19b`, 30 checks): drc with no judged
 marker in 209 of 1045 windows, routing with no marker, LVS, drop,
 electrical, slack, sdc, clocks, mutants, the die-area goal and levels,
@@ -61,8 +63,8 @@ runs are recorded in `runs/eq_top_7.rst` and `runs/runs.csv`.
 | Flat timing across both levels | slack >= 0 | setup +4.2 ps at SS, +99.7 ps TT, +151.9 ps FF; hold +10.3 ps at FF; shift mode met | `top-19` flat timing |
 | Two abutted copies | slack >= 0 | setup +99.2 ps at SS, hold +124.5 ps at FF | `top-19` flat timing |
 | `aclk` 0 to 100 ps after `clk` | slack >= 0 at both ends | setup +5.8 ps (0 ps) and +11.5 ps (100 ps) at SS, hold met | `top-19` flat timing |
-| Insertion delay | at most 650 ps | 465.7 ps at SS | `top-19` clock report |
-| Skew over every register | at most 120 ps | 39.4 ps at SS (60.7 ps flat, 38.1 ps sign-off) | `top-19` clock report and flat timing, `top-sign-19` |
+| Insertion delay | at most 650 ps | 492.3 ps at SS over every register (flat timing); the clock report gives 465.7 ps | `top-19` flat timing and clock report |
+| Skew over every register | at most 120 ps | 60.7 ps at SS over every register (flat timing); the clock report gives 39.4 ps, sign-off 38.1 ps | `top-19` flat timing and clock report, `top-sign-19` |
 | Columns 0 and 7 clock pins | within 15 ps | 1.9 ps at SS | `top-19` clock report |
 | Macro left- against right-edge exchange registers | within 30 ps | 3.4 ps at SS, 2.9 TT, 2.7 FF | `top-19` flat timing |
 | Tile left against right exchange group | within 10 ps | 0.3 ps at SS, 0.1 TT, 0.1 FF (mean against mean) | `tile-13` clock report, read in `signoff-clean-3` |
@@ -82,7 +84,16 @@ runs are recorded in `runs/eq_top_7.rst` and `runs/runs.csv`.
 | Cells as placed | about 340,000 | 16 x 19,695 + 33,827 = 348,947 after placement, 16 x 20,693 + 44,881 = 375,969 as routed (taps counted) | `tile-13`, `top-19` |
 | Line and branch coverage | at least 90% | 98.5% and 97.5% | `top-sign-19` |
 | Mutants | 26 of 30, 14 of 20 in control | tile 96.7% and 95.0%, macro 96.7% and 85.0%: bars met at both levels | `tile-sign-13`, `top-sign-19` |
-| Equivalence of the final netlists | proved | tile and macro equivalent | `tile-sign-13`, `top-sign-19` and CI |
+| Equivalence of the final netlists | proved | proved against the synthesized netlist at both levels (`equiv`); against the RTL the macro is proved and the tile in 7,485 of 7,958 compare points, the other 473 (`u_back_rotate`) rest on 20,000 random cycles (`rtl`) | `tile-sign-13c`, `top-equiv-1`; CI proves the tile's netlist against its RTL |
+
+Insertion delay and skew are judged over every register by flat
+timing, which times the macro's registers and those of all sixteen
+tiles on their routed netlists and parasitics in one session. The clock
+report of the macro's flow counts the macro's own registers on its
+routed timing, and each tile's registers as the arrival at the tile's
+clock pin plus the tile's own pin-to-register range (120.6 to 149.1 ps
+at SS, from the tile's clock report), so it reads lower. Sign-off's
+figure counts the registers at the macro's ports.
 
 ## Release 1.0
 
@@ -91,15 +102,15 @@ Release 1.0 was judged on the build of `signoff-clean-3`: the clean
 `make handoff` and its SDC check. Since `fea96b4` that commit changed no
 RTL, constraint, layout stage or sign-off configuration, only the
 post-process of the macro's abstract, the hand-off rules, the sign-off
-job count, the `release` target and documents. It carries the tag
-`v1.0`; the commits after it add only this record and the documents.
+job count, the `release` target and documents. No tag is kept in the
+repository; the commits after it add only this record and the documents.
 The release runs ran beside `make signoff` on the same build, each once
 its level's layout was complete; neither writes into the layouts. The
 record is `runs/release_1.rst`.
 
 | Item | Result | Run |
 |---|---|---|
-| Clean clone, `make signoff` at `e1ef8a5` | exit 0 after 3 h 40 min; SIGNOFF PASS at both levels (tile 27 checks, macro 30), every recorded figure equal; flat timing, model comparison, reference, reset, SLVT share, pin match and scan pass | `signoff-clean-3` |
+| Clean clone, `make signoff` at `e1ef8a5` | exit 0 after 3 h 40 min; SIGNOFF PASS at both levels (tile 27 checks passed and the lock not applicable in `tile-sign-13b`, macro 30 in `top-sign-19b`), every recorded figure equal; flat timing, model comparison, reference, reset, SLVT share, pin match and scan pass | `signoff-clean-3` |
 | Tile release (`--release`) | SIGNOFF PASS, 28 checks, figures equal to the record | `tile-release-15` |
 | Macro release (`--release`) | SIGNOFF PASS, 30 checks, figures equal to the record; drc with no judged marker in 209 of 1045 windows, routing with no marker | `top-release-1` |
 | Hand-off views (`make handoff`) | all 18 files and `MANIFEST`, written at `e1ef8a5` with a clean tree | `handoff-2` |
