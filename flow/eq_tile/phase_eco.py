@@ -378,7 +378,12 @@ def main():
             instance = routed_registers[name]
             return routed.netlist.cells[instance].get("QN") or routed.netlist.cells[instance].get("Q")
         if name not in new_flops:
-            new_flops[name] = {"instance": f"{args.prefix}_{name}", "net": fresh("net")}
+            if name not in new_registers:
+                sys.exit(f"phase_eco: register {name} is in neither netlist")
+            # the database keeps the brackets of a register's name escaped,
+            # as it read them from the routed netlist
+            instance = new_registers[name].replace("[", "\\[").replace("]", "\\]")
+            new_flops[name] = {"instance": instance, "net": fresh("net")}
         return new_flops[name]["net"]
 
     def map_net(net):

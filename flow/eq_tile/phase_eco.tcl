@@ -243,6 +243,7 @@ proc unread {inst} {
 # Only logic behind a released next state is a candidate, so that
 # cells the routed tile already left unread stay as they are
 set removed {}
+set destroyed_nets {}
 set candidates {}
 foreach net $released {
     set driver [$net getFirstOutput]
@@ -281,6 +282,7 @@ while {[llength $candidates]} {
         odb::dbInst_destroy $inst
         foreach net $outputs {
             dict unset touched [$net getName]
+            lappend destroyed_nets [$net getName]
             odb::dbNet_destroy $net
         }
     }
@@ -566,6 +568,9 @@ dict for {name net} $touched {
         puts $channel $name
         incr rerouted
     }
+}
+foreach name $destroyed_nets {
+    puts $channel $name
 }
 close $channel
 puts "phase_eco: wires of $rerouted nets removed for routing"
