@@ -137,3 +137,26 @@ It is kept in the same form.
      - Each level names the register nearest the mean at each corner, found on sign-off's parasitics, for reports, views, flat timing, the hand-off SDCs and sign-off, and one register for all corners for the layout stages. The hand-off SDCs are written per mode and corner.
      - ``make check-reference`` on sign-off's parasitics, with its bad-input run. Sign-off's ``sdc`` check, which reads the budgets against its own mean.
      - run: every named register within 0.2 ps of the mean at its corner and sign-off's sdc check passing (top-19); sign-off still reads the exchange outputs 25 to 45 ps better than the flow, which its timer captures at the late arrival of the reference register
+
+4. Changes after Release 1.0
+============================
+
+One change after RTL freeze reached the design, as an ECO on the routed
+tile of release 1.0. It is kept in the same form.
+
+.. list-table:: Findings after release 1.0
+   :header-rows: 1
+   :widths: 6 26 7 26 26 9
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - E-1
+     - A constant carrier frequency offset leaves every tile with a mean settled phase error of -5.5 to -6.5 phase steps (bench run ``phase_error`` on case ``cfo``, offsets 0 to 3.7 steps per symbol). The frequency step ``rnd(pd, mu_freq)`` drops its fraction and rounds the detector's ties, which fall on a grid of 32, always up, so the frequency term settles off the offset and the phase term carries the rest with a standing error. Keeping only the fraction of ``f`` in the phase, as first planned, leaves the same error in the model.
+     - medium
+     - Release 1.1 keeps both fractions in accumulators of their own, a phase fraction of ``f`` and a frequency fraction of the step, and adds their carries one symbol later in place of 1.0's rounding bits (specification, section 3.5). The long sums keep their length, so the phase loop keeps its 6 cycles and its timing.
+     - Model test and bench run ``phase_error`` with the bar of section 3.10 (mean within one phase step on every tile), which fail on release 1.0 (``make eco-fault``) and pass on 1.1. Equivalence of the edited tile with a synthesis of the 1.1 RTL.
+     - run: every tile's mean within 0.07 steps on 1.1 (``phase-error-2``)
