@@ -64,15 +64,19 @@ include signoff/signoff.mk
 # ================================================================
 
 include flow/handoff.mk
+include flow/eco.mk
 
 # ================================================================
 # Integration and cleaning
 # ================================================================
 
-# Every landing: the function checks of both levels, each level's flow
-# at full size through detailed routing with its equivalence and early
-# checks, and the project's own checks with their bad inputs.
-ci: function tile-ci tile tile-check-fault tile-early top-ci top-views \
+# Every landing: the function checks of both levels on the release 1.1
+# sources, the fault on 1.0, each level's flow at full size through
+# detailed routing with its equivalence and early checks, the tile's
+# ECO with its equivalence and layout difference, and the project's own
+# checks with their bad inputs.
+ci: eco-function eco-fault tile-ci tile tile-check-fault tile-early top-ci top-views \
+    eco-tile-results eco-tile-equiv eco-diff eco-diff-bad \
     check-reset check-vt check-pins check-scan \
     check-reset-bad check-vt-bad check-pins-bad check-scan-bad check-models-bad \
     check-reference-tile check-reference-bad check-abstract-supply-bad

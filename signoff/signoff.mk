@@ -27,12 +27,13 @@ function: function-tile function-top
 # Whole sign-off
 # ================================================================
 
-# Every level from a clean build to GDS, the tile first, then the
-# macro's views, flat timing and the project's own checks, which read
-# the views and layouts as they stand. Every step runs, and the target
-# fails if any of them failed.
-.PHONY: signoff
-signoff:
+# Release 1.0: every level from a clean build to GDS, the tile first,
+# then the macro's views, flat timing and the project's own checks,
+# which read the views and layouts as they stand. Every step runs, and
+# the target fails if any of them failed. make signoff signs off the
+# current release (flow/eco.mk).
+.PHONY: signoff-1.0
+signoff-1.0:
 	@status=0; \
 	for step in tile-signoff top-signoff top-views top-flat check-models check-reference check-reset check-vt check-pins \
 	        check-scan; do \
@@ -45,11 +46,11 @@ signoff:
 # Release
 # ================================================================
 
-# The release bars at both levels on the build as it stands: every
-# check runs again and nothing may be open. No layout step runs here,
-# so it follows make signoff on the same build.
-.PHONY: release
-release:
+# The release bars of release 1.0 at both levels on the build as it
+# stands: every check runs again and nothing may be open. No layout
+# step runs here, so it follows make signoff-1.0 on the same build.
+.PHONY: release-1.0
+release-1.0:
 	@status=0; \
 	for level in eq_tile eq_top; do \
 	    signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --release --out $(SIGNOFF_RUNS)/$${level}_release \
