@@ -34,7 +34,11 @@ set_opt_config -effort high
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set prefix phase_eco
-set isolation_buffer BUFx2_ASAP7_75t_L
+set isolation_buffer   BUFx2_ASAP7_75t_L
+set isolation_inverter INVx1_ASAP7_75t_L
+
+# Band at the outline that the tile's abstract keeps as drawn, um
+set abstract_band 2.0
 
 read_sdc_on_wires $func_sdc routed
 report_corner_timing phase_eco_before $repair_corners
@@ -113,9 +117,22 @@ proc keep_original_sizes {} {
     puts "phase_eco: $restored routed cells kept at their size"
 }
 
+# Each net's pins at the start, so that a net whose pins come back to
+# them keeps its wires
+proc net_terms {net} {
+    set terms {}
+    foreach iterm [$net getITerms] {
+        lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend terms [$bterm getName]
+    }
+    return [lsort $terms]
+}
+
 set original_nets [dict create]
 foreach net [$block getNets] {
-    dict set original_nets [$net getName] 1
+    dict set original_nets [$net getName] [net_terms $net]
 }
 
 set added_cells {}
@@ -177,6 +194,89 @@ close $channel
 puts "phase_eco: $cell_count cells and $flop_count flops added"
 
 # ================================================================
+# Band at the outline
+# ================================================================
+
+# The tile's abstract keeps its shapes within the band at the outline,
+# against which the macro was routed, so no new cell goes there
+set band [expr {int($abstract_band * [$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set band_blockages {}
+foreach {xl yl xh yh} [list \
+        [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + $band}] \
+        [$die xMin] [expr {[$die yMax] - $band}] [$die xMax] [$die yMax] \
+        [$die xMin] [$die yMin] [expr {[$die xMin] + $band}] [$die yMax] \
+        [expr {[$die xMax] - $band}] [$die yMin] [$die xMax] [$die yMax]] {
+    lappend band_blockages [odb::dbBlockage_create $block $xl $yl $xh $yh]
+}
+
+proc wire_in_band {wire} {
+    set box [$wire getBBox]
+    set die $::die
+    return [expr {[$box xMin] < [$die xMin] + $::band || [$box yMin] < [$die yMin] + $::band
+                  || [$box xMax] > [$die xMax] - $::band || [$box yMax] > [$die yMax] - $::band}]
+}
+
+proc net_in_band {net} {
+    set wire [$net getWire]
+    return [expr {$wire ne "NULL" && [wire_in_band $wire]}]
+}
+
+# A net that carries the same value as this one, or its inverse, through
+# the routed tile's buffers and inverters, and has no metal in the band
+proc tap_outside_band {net} {
+    set queue [list [list $net 0 0]]
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] current inverted depth
+        set queue [lrange $queue 1 end]
+        if {![net_in_band $current] && [$current getSigType] ni {POWER GROUND CLOCK}} {
+            return [list $current $inverted]
+        }
+        if {$depth >= 3} {
+            continue
+        }
+        set driver [$current getFirstOutput]
+        if {$driver ne "NULL" && [dict exists $::original_status [[$driver getInst] getName]]} {
+            set master [[[$driver getInst] getMaster] getName]
+            if {[regexp {^(BUF|HB|INV)} $master]} {
+                foreach input [[$driver getInst] getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        lappend queue [list [$input getNet] [expr {$inverted ^ [regexp {^INV} $master]}] \
+                            [expr {$depth + 1}]]
+                    }
+                }
+            }
+        }
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![dict exists $::original_status [$inst getName]]} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|HB)} $master]} {
+                set flip 0
+            } elseif {[regexp {^INV} $master]} {
+                set flip 1
+            } else {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [list [$output getNet] [expr {$inverted ^ $flip}] [expr {$depth + 1}]]
+                }
+            }
+        }
+    }
+    return {}
+}
+
+proc in_band {x y} {
+    set die $::die
+    return [expr {$x < [$die xMin] + $::band || $y < [$die yMin] + $::band
+                  || $x > [$die xMax] - $::band || $y > [$die yMax] - $::band}]
+}
+
+# ================================================================
 # Isolation of the routed tile's nets
 # ================================================================
 
@@ -184,6 +284,7 @@ puts "phase_eco: $cell_count cells and $flop_count flops added"
 # such net drives the new pins through one buffer of their own, so that
 # the routed path sees a single small load more.
 set isolated 0
+set moved_taps 0
 foreach net [$block getNets] {
     if {![dict exists $original_nets [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} {
         continue
@@ -199,9 +300,22 @@ foreach net [$block getNets] {
         continue
     }
     incr isolated
-    set buffer [odb::dbInst_create $block [$db findMaster $isolation_buffer] ${prefix}_isolate_$isolated]
+    set source $net
+    set master $isolation_buffer
+    if {[net_in_band $net]} {
+        set tap [tap_outside_band $net]
+        if {[llength $tap]} {
+            lassign $tap source inverted
+            if {$inverted} {
+                set master $isolation_inverter
+            }
+            incr moved_taps
+        }
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $master] ${prefix}_isolate_$isolated]
     set branch [odb::dbNet_create $block ${prefix}_isolate_net_$isolated]
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect $source
+    set net $source
     [$buffer findITerm Y] connect $branch
     foreach iterm $new_pins {
         $iterm disconnect
@@ -210,13 +324,13 @@ foreach net [$block getNets] {
     touch $net
     touch $branch
     set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [[$driver getInst] isPlaced]} {
+    if {$driver ne "NULL" && [[$driver getInst] isPlaced] && ![in_band {*}[[$driver getInst] getLocation]]} {
         $buffer setLocation {*}[[$driver getInst] getLocation]
         $buffer setPlacementStatus PLACED
     }
     lappend added_cells $buffer
 }
-puts "phase_eco: $isolated nets of the routed tile isolated by a buffer"
+puts "phase_eco: $isolated nets of the routed tile isolated by a buffer, $moved_taps of them tapped outside the band"
 
 # ================================================================
 # Logic that nothing reads any more
@@ -293,6 +407,7 @@ puts "phase_eco: [llength $removed] cells removed that nothing reads"
 # ================================================================
 # Placement of the new cells
 # ================================================================
+
 
 # New cells start at the centre of what they connect to, in as many
 # passes as the longest chain of new cells needs
@@ -428,7 +543,8 @@ foreach flop $added_flops {
     set best_distance 0
     foreach other $scan_flops {
         set leaf [[[$other findITerm CLK] getNet] getName]
-        if {![dict get $ungated $leaf]} {
+        if {![dict get $ungated $leaf] || [net_in_band [[$other findITerm CLK] getNet]]
+            || [net_in_band [[$other findITerm SE] getNet]] || [net_in_band [[$other findITerm QN] getNet]]} {
             continue
         }
         if {[dict exists $leaf_load $leaf] && [dict get $leaf_load $leaf] >= $leaf_limit} {
@@ -553,16 +669,33 @@ detailed_placement
 release_original_cells
 global_connect
 
+foreach blockage $band_blockages {
+    odb::dbBlockage_destroy $blockage
+}
+
 # ================================================================
 # Routing of the changed nets
 # ================================================================
 
+# A changed net with metal in the band keeps its wires, and the router
+# joins its new pins to them
+dict for {name net} $touched {
+    if {[dict exists $original_nets $name] && [$block findNet $name] ne "NULL"
+        && [net_terms $net] eq [dict get $original_nets $name]} {
+        dict unset touched $name
+    }
+}
+
 set rerouted 0
+set joined 0
 set channel [open [report_file phase_eco_nets.txt] w]
 dict for {name net} $touched {
     if {[$block findNet $name] ne "NULL"} {
         set wire [$net getWire]
-        if {$wire ne "NULL"} {
+        if {$wire ne "NULL" && [wire_in_band $wire]} {
+            incr joined
+            puts "phase_eco: $name keeps its wires in the band"
+        } elseif {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
         puts $channel $name
@@ -573,10 +706,38 @@ foreach name $destroyed_nets {
     puts $channel $name
 }
 close $channel
-puts "phase_eco: wires of $rerouted nets removed for routing"
+puts "phase_eco: $rerouted nets routed again, [expr {$rerouted - $joined}] of them from scratch"
+
+# The tile's abstract keeps its pins and its shapes within the band at
+# the outline, which the macro was routed against. The port nets that
+# the ECO leaves alone are fixed for the router. Fixing every net with
+# metal in the band left shorts at new cells beside it, so the others
+# are only marked.
+set kept_nets {}
+set fixed_nets {}
+foreach net [$block getNets] {
+    if {[dict exists $touched [$net getName]] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [llength [$net getBTerms]]} {
+        $net setWireType FIXED
+        lappend fixed_nets $net
+    } elseif {$wire ne "NULL" && [wire_in_band $wire]} {
+        $net setDoNotTouch 1
+        lappend kept_nets $net
+    }
+}
+puts "phase_eco: [llength $fixed_nets] port nets fixed, [llength $kept_nets] nets with metal in the band left to the router's care"
 
 global_route -end_incremental
 detailed_route -output_drc [report_file phase_eco_drc.rpt] -or_seed $router_seed -verbose 1
+foreach net $kept_nets {
+    $net setDoNotTouch 0
+}
+foreach net $fixed_nets {
+    $net setWireType ROUTED
+}
 
 filler_placement $filler_cells
 global_connect
