@@ -312,7 +312,7 @@ index cf8954b..824d970 100644
  
  endmodule
 diff --git a/tb/README.rst b/tb/README.rst
-index 6f07c70..0952f5c 100644
+index 6f07c70..7641548 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -162,7 +162,8 @@ The grace times and limits that these checks use are given below.
@@ -355,7 +355,7 @@ index 6f07c70..0952f5c 100644
  
  The case is then replayed from line 0 and must match bit for bit. During
  this replay ``rst_n`` is asserted right after a store write is accepted,
-@@ -237,14 +243,38 @@ each other because all carriers share one laser, and close to the previous
+@@ -237,14 +243,46 @@ each other because all carriers share one laser, and close to the previous
  snapshot's.
  
  After a gap of 2,000 cycles one tile's completion word is cleared and the
@@ -372,37 +372,45 @@ index 6f07c70..0952f5c 100644
 +restart must refuse that tile alone and leave its ``sym_valid`` high, while
 +every other tile drops ``sym_valid``. A snapshot taken next, while the
 +restarted tiles wait in Acquire, must return the restored taps (checked on
-+tiles 0, 7, 8 and 15) and frequencies exactly, and each phase within the
-+range derived below. After a retrain command the case is replayed from line
-+0. ``sym_valid`` must then rise exactly ``TRAIN_LEN`` symbols after the
++tiles 0, 7, 8 and 15) and frequencies exactly, and each phase as derived
++below. After a retrain command the case is replayed from line 0.
++``sym_valid`` must then rise exactly ``TRAIN_LEN`` symbols after the
 +marker, as in the case, and the decisions must be right, so that no tile
 +locks 90 degrees away.
 +
 +The restart writes the phase in cycle ``24*TAPS + 14`` of the tile's turn
 +and the frequency in the next cycle (Sneezeweed-EQ Interface, section 5.1).
-+The phase accumulator ``P`` of the Sneezeweed-EQ Equalizer Specification,
-+section 3.5, is therefore ``64 w`` after the first write, adds the tile's
-+own frequency ``f_old`` once, and then adds ``f`` in each of the ``N``
-+cycles up to the snapshot's first held cycle, whose phase is stored. The
-+detector output is 0 throughout, because the inputs are zero and the tiles
-+then wait in Acquire, so the stored phase is::
++The inputs are zero from the end of the case and the tiles then wait in
++Acquire, so the detector output is 0 throughout. Every edge turns the phase
++by the frequency alone, and the carry ``c_p`` of the phase fraction ``t``
++joins one edge late (Sneezeweed-EQ Equalizer Specification, section 3.5)::
 +
-+   theta = rnd(64 w + f_old + N f, 6) mod 4096
++   theta = (theta + floor(f / 64) + c_p) mod 4096
++   t     = (t + (f mod 64)) mod 64,   next c_p = 1 where the sum reached 64
 +
-+``N`` follows from the step timing as in the phase capture, with 4 cycles
-+for the refused tile's turn. ``f_old`` is the frequency that the tile
-+reached at the end of the case, which the bench knows only as that of the
-+last snapshot, within the drift limit of 128. The phase must therefore lie
-+in the range that ``theta`` takes over that span of ``f_old``, five
-+consecutive values. In this run ``N`` is 828 to 1,314 cycles, so a
-+frequency one unit off moves the phase by 13 steps or more. A tile that
-+drops the fraction of ``P`` misses the range as well, except tile 8, whose
-+frequency is 0. A restored phase off by fewer than five steps can pass
-+unnoticed.
++The phase write sets ``theta`` to the written ``w``, ``t`` to 32 and
++``c_p`` to 0. The first edge after it still turns at the tile's old
++frequency ``f_old``, and every later edge at the written ``f``. The bench
++runs this recursion in integer arithmetic over the ``N`` edges up to the
++snapshot's first held cycle, whose phase is stored. ``N`` follows from the
++step timing as in the phase capture, with 4 cycles for the refused tile's
++turn.
++
++``f_old`` is the frequency that the tile reached at the end of the case,
++which the bench knows only as that of the last snapshot, within the drift
++limit of 128. The phase that any ``f_old`` in that span gives is accepted.
++In this run each tile accepts five consecutive values, with ``N`` of 829
++to 1,315 edges. A frequency one unit off moves the phase by ``N / 64``, at
++least 12 steps. A dropped or doubled carry moves it by
++``(f mod 64) N / 64``, at least 16 steps on every tile but tile 8, whose
++frequency is 0. A restored phase off by one or two steps can pass
++unnoticed, and so can the timing of the carry and the value that the
++phase write gives ``t``, because the span of ``f_old`` alone covers four
++steps.
  
  A last warm restart is taken under traffic, with the tiles in Track.
  Adaptation is switched off first, because updates of symbols decided before
-@@ -320,9 +350,8 @@ The bench takes the following positions.
+@@ -320,9 +358,8 @@ The bench takes the following positions.
    SLVERR, because the reset reaches the logic a few cycles after the pin.
  - A counter that saturates below the model's count must read all ones of
    at least 8 bits, because the counter width is not given.
@@ -415,7 +423,7 @@ index 6f07c70..0952f5c 100644
  6. Mutants No Run Can Kill
  ==========================
 diff --git a/tb/eq_top_tb.sv b/tb/eq_top_tb.sv
-index e8a3913..1e73219 100644
+index e8a3913..5a551c2 100644
 --- a/tb/eq_top_tb.sv
 +++ b/tb/eq_top_tb.sv
 @@ -49,6 +49,7 @@ module eq_top_tb;
@@ -456,15 +464,46 @@ index e8a3913..1e73219 100644
    // reset, then a multiple of 64, so the phase of every later cycle is known
    // from the sequence timing and the snapshot must store the phase of each
    // tile's first held cycle.
-@@ -1553,10 +1558,15 @@ module eq_top_tb;
+@@ -1483,6 +1488,27 @@ module eq_top_tb;
+     return int'($signed(word[31:16]));
+   endfunction
+ 
++  // Phase of a tile that waits in Acquire with pd = 0, the given number of
++  // edges after its phase write. The frequency is written one cycle after
++  // the phase, so the first edge still turns at the old one.
++  function automatic int restored_phase(input int phase, input int old_frequency, input int frequency, input int edges);
++    int step;
++    int fraction;
++    int carry;
++    int sum;
++    step     = old_frequency;
++    fraction = 32;
++    carry    = 0;
++    for (int k = 0; k < edges; k++) begin
++      sum      = fraction + (step & 63);
++      phase    = (phase + (step >>> 6) + carry) & 4095;
++      carry    = sum >> 6;
++      fraction = sum & 63;
++      step     = frequency;
++    end
++    return phase;
++  endfunction
++
+   task automatic check_phase_words(input int snapshot);
+     int frequencies [TILES];
+     int sorted      [$];
+@@ -1553,10 +1579,17 @@ module eq_top_tb;
      int          snapshot;
      int          snapshot_symbols;
      int          start_symbol;
-+    int          turn;
-     int          phase_moved;
+-    int          phase_moved;
 -    int          phase_limit;
-+    int          phase_low;
-+    int          phase_high;
++    bit          accepted [int];
++    string       accepted_list;
++    int          edges;
++    int          fewest_edges;
++    int          most_edges;
++    int          most_accepted;
 +    int          frequency_cycle;
 +    int          held_cycle;
      int          next_sync;
@@ -473,18 +512,17 @@ index e8a3913..1e73219 100644
  
      load_case();
      power_on_reset();
-@@ -1602,8 +1612,8 @@ module eq_top_tb;
+@@ -1602,8 +1635,7 @@ module eq_top_tb;
          store_read_ok(16 * TAP_TILES[i] + w, taps[TAP_TILES[i]][w]);
  
      // One tile loses its completion word. The others get a phase of their
 -    // own and a frequency whose rnd(f, 6) is 0, so that the phase stands
 -    // nearly still in Acquire.
-+    // own and a frequency below one step per symbol, so that the phase
-+    // turns in Acquire only through the fraction of P.
++    // own and a frequency below one step per symbol either way.
      store_write_ok(16 * REFUSED_TILE + WORD_COMPLETION, 64'h0);
      expect_store(16 * REFUSED_TILE + WORD_COMPLETION, 64'h0);
      for (int t = 0; t < TILES; t++) begin
-@@ -1617,6 +1627,7 @@ module eq_top_tb;
+@@ -1617,6 +1649,7 @@ module eq_top_tb;
      valid_seen_low  = '0;
      watch_valid     = 1;
      command(COMMAND_RESTART);
@@ -492,7 +530,7 @@ index e8a3913..1e73219 100644
      clk_cycles(8);
      wait_store_idle(idle);
      clk_cycles(32);
-@@ -1629,23 +1640,34 @@ module eq_top_tb;
+@@ -1629,24 +1662,47 @@ module eq_top_tb;
      expect_register(ADDR_REFUSED, 32'h0);
  
      // Restarted tiles wait in Acquire with their taps and frequency held,
@@ -508,30 +546,43 @@ index e8a3913..1e73219 100644
        for (int w = 0; w < 12; w++)
          expect_store(16 * TAP_TILES[i] + w, taps[TAP_TILES[i]][w]);
 +
-+    // The phase write comes one cycle before the frequency write, so P
-+    // takes the tile's own frequency from Track once, and the written one
-+    // in each cycle after. The bench knows the first only as the last
-+    // snapshot's, within the drift limit, which gives a range of phases.
++    // Restored phases. The old frequency still turns the phase in the
++    // cycle between the two writes and is known only as the last
++    // snapshot's within the drift limit, so each frequency of that span
++    // adds an accepted phase.
++    fewest_edges  = WATCHDOG_CYCLES;
++    most_edges    = 0;
++    most_accepted = 0;
      for (int t = 0; t < TILES; t++) begin
        if (t == REFUSED_TILE) continue;
++      frequency_cycle = restart_edge + FIRST_TURN + t * RESTART_TURN + RESTART_FREQUENCY;
++      if (t > REFUSED_TILE) frequency_cycle -= RESTART_TURN - REFUSED_TURN;
++      held_cycle = snapshot_edge + FIRST_TURN + t * SNAPSHOT_TURN + SNAPSHOT_HOLD;
++      edges      = held_cycle - frequency_cycle;
++
++      accepted.delete();
++      for (int old_frequency = frequency_of(previous[t]) - FREQUENCY_DRIFT;
++           old_frequency <= frequency_of(previous[t]) + FREQUENCY_DRIFT; old_frequency++)
++        accepted[restored_phase(int'(phase_words[t][11:0]), old_frequency, frequency_of(phase_words[t]), edges)] = 1;
++
        store_read_ok(16 * t + WORD_PHASE, phase_word);
 -      phase_moved = int'(phase_word[11:0]) - int'(phase_words[t][11:0]);
 -      phase_moved = ((phase_moved + 2048) % 4096 + 4096) % 4096 - 2048;
 -      phase_limit = 4 * (magnitude((frequency_of(previous[t]) + 32) >>> 6) + 1);
 -      if (phase_word[63:12] !== phase_words[t][63:12] || magnitude(phase_moved) > phase_limit)
 -        fail($sformatf("tile %0d: phase word 0x%016h after the restart, 0x%016h loaded", t, phase_word, phase_words[t]));
-+      frequency_cycle = restart_edge + FIRST_TURN + t * RESTART_TURN + RESTART_FREQUENCY;
-+      if (t > REFUSED_TILE) frequency_cycle -= RESTART_TURN - REFUSED_TURN;
-+      held_cycle  = snapshot_edge + FIRST_TURN + t * SNAPSHOT_TURN + SNAPSHOT_HOLD;
-+      turn        = frequency_of(phase_words[t]) * (held_cycle - frequency_cycle - 1);
-+      phase_low   = (turn + frequency_of(previous[t]) - FREQUENCY_DRIFT + 32) >>> 6;
-+      phase_high  = (turn + frequency_of(previous[t]) + FREQUENCY_DRIFT + 32) >>> 6;
-+      phase_moved = int'(phase_word[11:0]) - int'(phase_words[t][11:0]) - phase_low;
-+      phase_moved = (phase_moved % 4096 + 4096) % 4096;
-+      if (phase_word[63:12] !== phase_words[t][63:12] || phase_moved > phase_high - phase_low)
-+        fail($sformatf("tile %0d: phase word 0x%016h after the restart, 0x%016h loaded, phase expected %0d to %0d",
-+                       t, phase_word, phase_words[t], (int'(phase_words[t][11:0]) + phase_low) & 12'hFFF,
-+                       (int'(phase_words[t][11:0]) + phase_high) & 12'hFFF));
++      if (phase_word[63:12] !== phase_words[t][63:12] || !accepted.exists(int'(phase_word[11:0]))) begin
++        accepted_list = "";
++        foreach (accepted[phase]) accepted_list = {accepted_list, $sformatf(" %0d", phase)};
++        fail($sformatf("tile %0d: phase word 0x%016h after the restart, 0x%016h loaded, %0d edges, phase expected in {%s }",
++                       t, phase_word, phase_words[t], edges, accepted_list));
++      end
++      if (edges < fewest_edges) fewest_edges = edges;
++      if (edges > most_edges) most_edges = edges;
++      if (accepted.num() > most_accepted) most_accepted = accepted.num();
      end
++    $display("restored phases: %0d to %0d edges after the phase write, at most %0d phases accepted",
++             fewest_edges, most_edges, most_accepted);
      incomplete_tiles(incomplete);
      if (incomplete != '0) fail($sformatf("snapshot after the restart left tiles 0x%04h incomplete", incomplete));
+ 

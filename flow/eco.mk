@@ -387,3 +387,22 @@ eco-release:
 	done; \
 	exit $$status
 all: eco-tile eco-top
+
+# The hand-off of release 1.1 against the manifest of release 1.0, with
+# the reason for each file that changed
+.PHONY: handoff-diff handoff-diff-bad
+handoff-diff:
+	python3 scripts/manifest_diff.py runs/release_1_manifest.txt $(ECO_VIEW)/handoff/MANIFEST \
+	    --reasons eco/handoff_1_1.txt --report $(ECO_VIEW)/handoff_diff.txt
+
+# The comparison must fail on a manifest whose LEF changed
+handoff-diff-bad:
+	@mkdir -p $(ECO_VIEW)/handoff_diff_bad
+	@awk '$$1 == "eq_top.lef" {$$3 = "0000000000000000000000000000000000000000000000000000000000000000"} {print}' \
+	    $(ECO_VIEW)/handoff/MANIFEST > $(ECO_VIEW)/handoff_diff_bad/MANIFEST
+	@if python3 scripts/manifest_diff.py runs/release_1_manifest.txt $(ECO_VIEW)/handoff_diff_bad/MANIFEST \
+	        --reasons eco/handoff_1_1.txt --report $(ECO_VIEW)/handoff_diff_bad/report.txt > /dev/null; then \
+	    echo "manifest difference: a changed LEF was not found"; exit 1; fi
+	@grep -q "^fault: eq_top.lef changed, expected equal" $(ECO_VIEW)/handoff_diff_bad/report.txt \
+	    || { echo "manifest difference: the changed LEF failed for another reason"; exit 1; }
+	@echo "manifest difference: bad input rejected as expected"
