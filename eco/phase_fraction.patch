@@ -312,7 +312,7 @@ index cf8954b..824d970 100644
  
  endmodule
 diff --git a/tb/README.rst b/tb/README.rst
-index 6f07c70..7641548 100644
+index 6f07c70..2dabfea 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -162,7 +162,8 @@ The grace times and limits that these checks use are given below.
@@ -355,10 +355,11 @@ index 6f07c70..7641548 100644
  
  The case is then replayed from line 0 and must match bit for bit. During
  this replay ``rst_n`` is asserted right after a store write is accepted,
-@@ -237,14 +243,46 @@ each other because all carriers share one laser, and close to the previous
+@@ -236,15 +242,49 @@ outside their fields, and the stored frequencies must be nonzero, close to
+ each other because all carriers share one laser, and close to the previous
  snapshot's.
  
- After a gap of 2,000 cycles one tile's completion word is cleared and the
+-After a gap of 2,000 cycles one tile's completion word is cleared and the
 -others get a phase and frequency written by the bench. The warm restart must
 -refuse that tile alone and leave its ``sym_valid`` high, while every other
 -tile drops ``sym_valid``. A snapshot taken next, while the restarted tiles
@@ -367,13 +368,15 @@ index 6f07c70..7641548 100644
 -from line 0. ``sym_valid`` must then rise exactly ``TRAIN_LEN`` symbols
 -after the marker, as in the case, and the decisions must be right, so that
 -no tile locks 90 degrees away.
-+others get a phase ``w`` and a frequency ``f`` written by the bench, with
-+``f = t - 8`` for tile ``t``, less than one step per symbol. The warm
-+restart must refuse that tile alone and leave its ``sym_valid`` high, while
-+every other tile drops ``sym_valid``. A snapshot taken next, while the
-+restarted tiles wait in Acquire, must return the restored taps (checked on
-+tiles 0, 7, 8 and 15) and frequencies exactly, and each phase as derived
-+below. After a retrain command the case is replayed from line 0.
++After a gap of 2,000 cycles with zero inputs a further snapshot is taken,
++which gives each tile's frequency at the end of the case. One tile's
++completion word is then cleared and the others get a phase ``w`` and a
++frequency ``f`` written by the bench, with ``f = t - 8`` for tile ``t``,
++less than one step per symbol. The warm restart must refuse that tile
++alone and leave its ``sym_valid`` high, while every other tile drops
++``sym_valid``. A snapshot taken next, while the restarted tiles wait in
++Acquire, must return the restored taps (checked on tiles 0, 7, 8 and 15)
++and frequencies exactly, and each phase as derived below. After a retrain command the case is replayed from line 0.
 +``sym_valid`` must then rise exactly ``TRAIN_LEN`` symbols after the
 +marker, as in the case, and the decisions must be right, so that no tile
 +locks 90 degrees away.
@@ -396,21 +399,22 @@ index 6f07c70..7641548 100644
 +step timing as in the phase capture, with 4 cycles for the refused tile's
 +turn.
 +
-+``f_old`` is the frequency that the tile reached at the end of the case,
-+which the bench knows only as that of the last snapshot, within the drift
-+limit of 128. The phase that any ``f_old`` in that span gives is accepted.
-+In this run each tile accepts five consecutive values, with ``N`` of 829
-+to 1,315 edges. A frequency one unit off moves the phase by ``N / 64``, at
-+least 12 steps. A dropped or doubled carry moves it by
-+``(f mod 64) N / 64``, at least 16 steps on every tile but tile 8, whose
-+frequency is 0. A restored phase off by one or two steps can pass
-+unnoticed, and so can the timing of the carry and the value that the
-+phase write gives ``t``, because the span of ``f_old`` alone covers four
-+steps.
++``f_old`` is the frequency stored by the snapshot in the gap. The detector
++output is 0 once the windows hold only zero samples, and the frequency
++fraction then gives no further carry, so ``f`` does not move between that
++snapshot and the restart. Each tile must therefore store exactly one phase,
++the one that the recursion gives. In this run ``N`` is 829 to 1,315 edges.
++A frequency one unit off moves the phase by ``N / 64``, at least 12 steps,
++and a dropped or doubled carry by ``(f mod 64) N / 64``, at least 16 steps
++on every tile but tile 8, whose frequency is 0. A phase word off by one
++step fails on every tile. A phase write that leaves ``t`` as it was or
++sets it to 0, or that keeps the carry ``c_p``, moves the phase by one step
++on those tiles whose fraction then crosses a step boundary, which were 5
++or more of the 15 in this run.
  
  A last warm restart is taken under traffic, with the tiles in Track.
  Adaptation is switched off first, because updates of symbols decided before
-@@ -320,9 +358,8 @@ The bench takes the following positions.
+@@ -320,9 +360,8 @@ The bench takes the following positions.
    SLVERR, because the reset reaches the logic a few cycles after the pin.
  - A counter that saturates below the model's count must read all ones of
    at least 8 bits, because the counter width is not given.
@@ -423,7 +427,7 @@ index 6f07c70..7641548 100644
  6. Mutants No Run Can Kill
  ==========================
 diff --git a/tb/eq_top_tb.sv b/tb/eq_top_tb.sv
-index e8a3913..5a551c2 100644
+index e8a3913..a23a8fb 100644
 --- a/tb/eq_top_tb.sv
 +++ b/tb/eq_top_tb.sv
 @@ -49,6 +49,7 @@ module eq_top_tb;
@@ -492,18 +496,17 @@ index e8a3913..5a551c2 100644
    task automatic check_phase_words(input int snapshot);
      int frequencies [TILES];
      int sorted      [$];
-@@ -1553,10 +1579,17 @@ module eq_top_tb;
+@@ -1553,10 +1579,16 @@ module eq_top_tb;
      int          snapshot;
      int          snapshot_symbols;
      int          start_symbol;
 -    int          phase_moved;
 -    int          phase_limit;
-+    bit          accepted [int];
-+    string       accepted_list;
++    int          old_frequencies [0:TILES-1];
++    int          expected_phase;
 +    int          edges;
 +    int          fewest_edges;
 +    int          most_edges;
-+    int          most_accepted;
 +    int          frequency_cycle;
 +    int          held_cycle;
      int          next_sync;
@@ -512,7 +515,19 @@ index e8a3913..5a551c2 100644
  
      load_case();
      power_on_reset();
-@@ -1602,8 +1635,7 @@ module eq_top_tb;
+@@ -1597,13 +1629,19 @@ module eq_top_tb;
+     // Long gap, then the last store of Track is kept for the restart. The
+     // taps are compared on the corner tiles only, to keep the run short.
+     clk_cycles(2000);
++
++    // Snapshot with zero inputs. The detector output is then 0, so the
++    // stored frequency is the one each tile still has at the restart.
++    snapshot++;
++    snapshot_and_read(snapshot, 0);
++    for (int t = 0; t < TILES; t++) old_frequencies[t] = frequency_of(snapshot_words[t][WORD_PHASE]);
++
+     foreach (TAP_TILES[i])
+       for (int w = 0; w < 12; w++)
          store_read_ok(16 * TAP_TILES[i] + w, taps[TAP_TILES[i]][w]);
  
      // One tile loses its completion word. The others get a phase of their
@@ -522,7 +537,7 @@ index e8a3913..5a551c2 100644
      store_write_ok(16 * REFUSED_TILE + WORD_COMPLETION, 64'h0);
      expect_store(16 * REFUSED_TILE + WORD_COMPLETION, 64'h0);
      for (int t = 0; t < TILES; t++) begin
-@@ -1617,6 +1649,7 @@ module eq_top_tb;
+@@ -1617,6 +1655,7 @@ module eq_top_tb;
      valid_seen_low  = '0;
      watch_valid     = 1;
      command(COMMAND_RESTART);
@@ -530,7 +545,7 @@ index e8a3913..5a551c2 100644
      clk_cycles(8);
      wait_store_idle(idle);
      clk_cycles(32);
-@@ -1629,24 +1662,47 @@ module eq_top_tb;
+@@ -1629,24 +1668,35 @@ module eq_top_tb;
      expect_register(ADDR_REFUSED, 32'h0);
  
      // Restarted tiles wait in Acquire with their taps and frequency held,
@@ -547,23 +562,16 @@ index e8a3913..5a551c2 100644
          expect_store(16 * TAP_TILES[i] + w, taps[TAP_TILES[i]][w]);
 +
 +    // Restored phases. The old frequency still turns the phase in the
-+    // cycle between the two writes and is known only as the last
-+    // snapshot's within the drift limit, so each frequency of that span
-+    // adds an accepted phase.
-+    fewest_edges  = WATCHDOG_CYCLES;
-+    most_edges    = 0;
-+    most_accepted = 0;
++    // cycle between the phase and frequency writes.
++    fewest_edges = WATCHDOG_CYCLES;
++    most_edges   = 0;
      for (int t = 0; t < TILES; t++) begin
        if (t == REFUSED_TILE) continue;
 +      frequency_cycle = restart_edge + FIRST_TURN + t * RESTART_TURN + RESTART_FREQUENCY;
 +      if (t > REFUSED_TILE) frequency_cycle -= RESTART_TURN - REFUSED_TURN;
-+      held_cycle = snapshot_edge + FIRST_TURN + t * SNAPSHOT_TURN + SNAPSHOT_HOLD;
-+      edges      = held_cycle - frequency_cycle;
-+
-+      accepted.delete();
-+      for (int old_frequency = frequency_of(previous[t]) - FREQUENCY_DRIFT;
-+           old_frequency <= frequency_of(previous[t]) + FREQUENCY_DRIFT; old_frequency++)
-+        accepted[restored_phase(int'(phase_words[t][11:0]), old_frequency, frequency_of(phase_words[t]), edges)] = 1;
++      held_cycle     = snapshot_edge + FIRST_TURN + t * SNAPSHOT_TURN + SNAPSHOT_HOLD;
++      edges          = held_cycle - frequency_cycle;
++      expected_phase = restored_phase(int'(phase_words[t][11:0]), old_frequencies[t], frequency_of(phase_words[t]), edges);
 +
        store_read_ok(16 * t + WORD_PHASE, phase_word);
 -      phase_moved = int'(phase_word[11:0]) - int'(phase_words[t][11:0]);
@@ -571,18 +579,13 @@ index e8a3913..5a551c2 100644
 -      phase_limit = 4 * (magnitude((frequency_of(previous[t]) + 32) >>> 6) + 1);
 -      if (phase_word[63:12] !== phase_words[t][63:12] || magnitude(phase_moved) > phase_limit)
 -        fail($sformatf("tile %0d: phase word 0x%016h after the restart, 0x%016h loaded", t, phase_word, phase_words[t]));
-+      if (phase_word[63:12] !== phase_words[t][63:12] || !accepted.exists(int'(phase_word[11:0]))) begin
-+        accepted_list = "";
-+        foreach (accepted[phase]) accepted_list = {accepted_list, $sformatf(" %0d", phase)};
-+        fail($sformatf("tile %0d: phase word 0x%016h after the restart, 0x%016h loaded, %0d edges, phase expected in {%s }",
-+                       t, phase_word, phase_words[t], edges, accepted_list));
-+      end
++      if (phase_word[63:12] !== phase_words[t][63:12] || int'(phase_word[11:0]) != expected_phase)
++        fail($sformatf("tile %0d: phase word 0x%016h after the restart, 0x%016h loaded, old frequency %0d, %0d edges, phase expected %0d",
++                       t, phase_word, phase_words[t], old_frequencies[t], edges, expected_phase));
 +      if (edges < fewest_edges) fewest_edges = edges;
 +      if (edges > most_edges) most_edges = edges;
-+      if (accepted.num() > most_accepted) most_accepted = accepted.num();
      end
-+    $display("restored phases: %0d to %0d edges after the phase write, at most %0d phases accepted",
-+             fewest_edges, most_edges, most_accepted);
++    $display("restored phases: %0d to %0d edges after the phase write", fewest_edges, most_edges);
      incomplete_tiles(incomplete);
      if (incomplete != '0) fail($sformatf("snapshot after the restart left tiles 0x%04h incomplete", incomplete));
  

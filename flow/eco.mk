@@ -124,11 +124,12 @@ $(ECO_TILE)/1_synth.v: $(ECO_TILE)/stamps/synth
 # ================================================================
 
 $(ECO_TILE)/stamps/edits: $(TILE_BUILD)/6_final.v $(ECO_TILE)/1_synth.v FORCE
-	$(call stamp,$(TILE_BUILD)/6_final.v $(ECO_TILE)/1_synth.v flow/eq_tile/phase_eco.py,$(ECO_REGISTERS) $(ECO_SUBSTITUTES) $(ECO_RENAMES))
+	$(call stamp,$(TILE_BUILD)/6_final.v $(TILE_BUILD)/6_final.def $(ECO_TILE)/1_synth.v flow/eq_tile/phase_eco.py flow/eq_tile/band_nets.py,$(ECO_REGISTERS) $(ECO_SUBSTITUTES) $(ECO_RENAMES))
 
 $(ECO_TILE)/phase_eco_edits.tcl: $(ECO_TILE)/stamps/edits
 	@mkdir -p $(ECO_TILE)/reports
-	python3 flow/eq_tile/phase_eco.py --routed $(TILE_BUILD)/6_final.v --synthesis $(ECO_TILE)/1_synth.v \
+	@python3 flow/eq_tile/band_nets.py $(TILE_BUILD)/6_final.def $(TILE_ABSTRACT_BAND) $(ECO_TILE)/band_nets.txt
+	python3 flow/eq_tile/phase_eco.py --band-nets $(ECO_TILE)/band_nets.txt --routed $(TILE_BUILD)/6_final.v --synthesis $(ECO_TILE)/1_synth.v \
 	    --lefs $(CELL_LEFS) --liberty $(LIBS_SS) --registers '$(ECO_REGISTERS)' --substitute $(foreach entry,$(ECO_SUBSTITUTES),'$(entry)') \
 	    --rename $(ECO_RENAMES) --twins "$(ECO_TWINS)" \
 	    --edits $@ --report $(ECO_TILE)/reports/phase_eco_edits.txt
@@ -138,11 +139,13 @@ ECO_TWINS = DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
 # The edited tile stands where the mended tile stands in the 1.0 flow,
 # so that the 1.0 final step and views read it unchanged
 $(ECO_TILE)/stamps/6_1_eco: $(TILE_BUILD)/6_final.odb $(ECO_TILE)/phase_eco_edits.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^) flow/eq_tile/phase_eco.tcl $(TILE_SETUP) $(TILE_FUNC_SDC),$(TILE_WORDS))
+	$(call stamp,$(filter-out FORCE,$^) $(TILE_BUILD)/6_final.def flow/eq_tile/band_nets.py flow/eq_tile/phase_eco.tcl $(TILE_SETUP) $(TILE_FUNC_SDC),$(TILE_WORDS))
 
 $(ECO_TILE)/6_1_eco.odb: $(ECO_TILE)/stamps/6_1_eco
+	@python3 flow/eq_tile/band_nets.py $(TILE_BUILD)/6_final.def $(TILE_ABSTRACT_BAND) $(ECO_TILE)/band_nets.txt
 	$(call eco_tile_run,flow/eq_tile/phase_eco.tcl,phase_eco,\
-	    ECO_BASE_DB=$(TILE_BUILD)/6_final.odb ECO_EDITS=$(ECO_TILE)/phase_eco_edits.tcl)
+	    ECO_BASE_DB=$(TILE_BUILD)/6_final.odb ECO_EDITS=$(ECO_TILE)/phase_eco_edits.tcl \
+	    ECO_BAND_NETS=$(ECO_TILE)/band_nets.txt)
 
 # ================================================================
 # Finished tile, reports and views, by the 1.0 scripts

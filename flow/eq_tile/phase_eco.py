@@ -282,6 +282,9 @@ def main():
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R")
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files for the cell functions")
     parser.add_argument("--width", type=int, default=2048, help="random runs for the net signatures")
+    parser.add_argument("--band-nets", help="nets with wires near the outline, which new logic avoids reading")
+    parser.add_argument("--copy-registers", action="store_true",
+                        help="read a copy of a register whose output runs near the outline")
     parser.add_argument("--prefix", default="phase_eco")
     parser.add_argument("--twins", required=True, help="flop and scan twin base names, in pairs")
     parser.add_argument("--edits", required=True, help="Tcl list of edits to write")
@@ -357,12 +360,38 @@ def main():
         ones = bin(value).count("1")
         return width // 64 < ones < width - width // 64
 
-    by_value = {}
+    band = set()
+    if args.band_nets:
+        band = {line.strip() for line in open(args.band_nets) if line.strip()}
+
+    # Among nets of one value, one without wires near the outline is
+    # read first, then the inverse of one, then any
+    candidates = {}
     for net, value in routed_values.items():
         if telling(value):
-            root = routed.root(net)
-            by_value.setdefault(value, root)
+            candidates.setdefault(value, []).append(net)
+
+    def choose(value, anywhere):
+        same = [net for net in candidates.get(value, []) if net not in band]
+        if same:
+            return sorted(same)[0], False
+        inverse = [net for net in candidates.get(value ^ mask, []) if net not in band]
+        if inverse:
+            return sorted(inverse)[0], True
+        if anywhere and value in candidates:
+            return routed.root(candidates[value][0]), False
+        return None, False
+
+    def read_as(net, inverted):
+        if inverted:
+            output = fresh("net")
+            created_cells.append((fresh("cell"), args.inverter, {"A": net, "Y": output}))
+            inverted_pairs[0] += 1
+            return output
+        return net
+
     paired = [0]
+    inverted_pairs = [0]
 
     # ------------------------------------------------------------
     # Mapping of the new synthesis's nets onto the routed tile
@@ -386,6 +415,40 @@ def main():
             new_flops[name] = {"instance": instance, "net": fresh("net")}
         return new_flops[name]["net"]
 
+    copies = []
+
+    def logic_anew(net):
+        """Whether the logic behind a net can be built from nets outside the band."""
+        seen, stack = set(), [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            value = new_values.get(current)
+            if value is not None and choose(value, False)[0] is not None:
+                continue
+            if current in synthesis.netlist.inputs or current not in synthesis.driver:
+                return False
+            instance, _ = synthesis.driver[current]
+            if is_sequential(synthesis.netlist.masters[instance]):
+                continue
+            stack.extend(synthesis.input_pins(instance).values())
+            if len(seen) > 400:
+                return False
+        return True
+
+    def copy_output(instance):
+        name = register_name(instance) + "_copy"
+        if name not in new_flops:
+            escaped = (instance + "_copy").replace("[", "\\[").replace("]", "\\]")
+            new_flops[name] = {"instance": escaped, "net": fresh("net"),
+                               "master": synthesis.netlist.masters[instance]}
+            data = synthesis.netlist.cells[instance]["D"]
+            map_net(data)
+            new_flops[name]["data"] = routed.canonical(mapped[data])
+        return new_flops[name]["net"]
+
     def map_net(net):
         """The routed net that carries the value of this net of the new synthesis."""
         stack = [net]
@@ -394,22 +457,35 @@ def main():
             if current in mapped:
                 stack.pop()
                 continue
+            value = new_values.get(current)
             if current in synthesis.netlist.inputs or current not in synthesis.driver:
                 if current not in routed.netlist.inputs and current not in routed.driver:
                     sys.exit(f"phase_eco: net {current} of the synthesis has no counterpart in the routed tile")
-                mapped[current] = routed.root(current)
+                net, inverted = choose(value, False) if value is not None else (None, False)
+                mapped[current] = read_as(net, inverted) if net is not None else routed.root(current)
                 stack.pop()
                 continue
             instance, pin = synthesis.driver[current]
             master = synthesis.netlist.masters[instance]
-            value = new_values.get(current)
-            if not is_sequential(master) and value in by_value:
-                mapped[current] = by_value[value]
-                paired[0] += 1
-                stack.pop()
-                continue
+            # a net of the routed tile outside the band first, then one
+            # inside it only for logic that cannot be built anew
+            if value is not None and (value in candidates or (value ^ mask) in candidates):
+                net, inverted = choose(value, False)
+                if net is None and not is_sequential(master) and not logic_anew(current):
+                    net, inverted = choose(value, True)
+                if net is not None:
+                    mapped[current] = read_as(net, inverted)
+                    paired[0] += 1
+                    stack.pop()
+                    continue
             if is_sequential(master):
-                mapped[current] = flop_output(register_name(instance))
+                name = register_name(instance)
+                output = flop_output(name)
+                if args.copy_registers and output in band and name not in new_flops:
+                    # a copy of the register, away from the outline
+                    copies.append(name)
+                    output = copy_output(instance)
+                mapped[current] = output
                 stack.pop()
                 continue
             inputs = synthesis.input_pins(instance)
@@ -563,11 +639,11 @@ def main():
     rebuilt_count = sum(1 for instance in new_registers.values() if rebuilt(instance))
     report.append(f"registers rebuilt      {rebuilt_count}")
     report.append(f"next states rewired    {len(reconnect)}")
-    report.append(f"registers added        {len(new_flops)}")
+    report.append(f"registers added        {len(new_flops)}, {len(copies)} of them copies away from the outline")
     report.append(f"registers removed      {len(removed_registers)}")
     report.append(f"cells added            {len(created_cells)}")
     report.append(f"cells reused           {reused[0]}")
-    report.append(f"nets paired by value   {paired[0]}")
+    report.append(f"nets paired by value   {paired[0]}, {inverted_pairs[0]} of them through a new inverter")
     for name in sorted(new_flops):
         report.append(f"added register         {name}")
     for line in substituted:

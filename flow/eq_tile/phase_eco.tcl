@@ -29,6 +29,9 @@ set eco_setup_margin 40
 # The last pass on extracted wires keeps this much in hand, for the
 # final report's own reference register
 set eco_swap_margin 5
+
+# Rounds of moving new cells that the router cannot clear
+set eco_route_rounds 3
 set_opt_config -effort high
 
 set db    [ord::get_db]
@@ -48,6 +51,19 @@ report_corner_timing phase_eco_before $repair_corners
 # ================================================================
 
 remove_fillers
+set die_box [[ord::get_db_block] getDieArea]
+set band_dbu [expr {int($abstract_band * [[ord::get_db_block] getDbUnitsPerMicron])}]
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+foreach layer_name {M2 M3 M4 M5} {
+    foreach {xl yl xh yh} [list \
+            [$die_box xMin] [$die_box yMin] [$die_box xMax] [expr {[$die_box yMin] + $band_dbu}] \
+            [$die_box xMin] [expr {[$die_box yMax] - $band_dbu}] [$die_box xMax] [$die_box yMax] \
+            [$die_box xMin] [$die_box yMin] [expr {[$die_box xMin] + $band_dbu}] [$die_box yMax] \
+            [expr {[$die_box xMax] - $band_dbu}] [$die_box yMin] [$die_box xMax] [$die_box yMax]] {
+        set_global_routing_region_adjustment [list [expr {double($xl) / $units}] [expr {double($yl) / $units}] \
+            [expr {double($xh) / $units}] [expr {double($yh) / $units}]] -layer $layer_name -adjustment 1.0
+    }
+}
 global_route -start_incremental
 
 # Nets whose pins change lose their wires further down
@@ -217,9 +233,18 @@ proc wire_in_band {wire} {
                   || [$box xMax] > [$die xMax] - $::band || [$box yMax] > [$die yMax] - $::band}]
 }
 
+# Nets of the routed tile with wires in the band, from its DEF
+set band_nets [dict create]
+set channel [open $::env(ECO_BAND_NETS)]
+while {[gets $channel name] >= 0} {
+    if {$name ne ""} {
+        dict set band_nets $name 1
+    }
+}
+close $channel
+
 proc net_in_band {net} {
-    set wire [$net getWire]
-    return [expr {$wire ne "NULL" && [wire_in_band $wire]}]
+    return [dict exists $::band_nets [$net getName]]
 }
 
 # A net that carries the same value as this one, or its inverse, through
@@ -324,9 +349,28 @@ foreach net [$block getNets] {
     touch $net
     touch $branch
     set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [[$driver getInst] isPlaced] && ![in_band {*}[[$driver getInst] getLocation]]} {
+    if {![net_in_band $net] && $driver ne "NULL" && [[$driver getInst] isPlaced]} {
         $buffer setLocation {*}[[$driver getInst] getLocation]
         $buffer setPlacementStatus PLACED
+    } elseif {[net_in_band $net]} {
+        # A net with wires in the band is joined where it runs inside
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[dict exists $original_status [$inst getName]] && [$inst isPlaced]
+                && ![in_band {*}[$inst getLocation]]} {
+                lassign [$inst getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+                incr count
+            }
+        }
+        if {$count} {
+            $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+            $buffer setPlacementStatus PLACED
+        }
     }
     lappend added_cells $buffer
 }
@@ -669,10 +713,6 @@ detailed_placement
 release_original_cells
 global_connect
 
-foreach blockage $band_blockages {
-    odb::dbBlockage_destroy $blockage
-}
-
 # ================================================================
 # Routing of the changed nets
 # ================================================================
@@ -692,7 +732,7 @@ set channel [open [report_file phase_eco_nets.txt] w]
 dict for {name net} $touched {
     if {[$block findNet $name] ne "NULL"} {
         set wire [$net getWire]
-        if {$wire ne "NULL" && [wire_in_band $wire]} {
+        if {$wire ne "NULL" && [net_in_band $net]} {
             incr joined
             puts "phase_eco: $name keeps its wires in the band"
         } elseif {$wire ne "NULL"} {
@@ -708,35 +748,90 @@ foreach name $destroyed_nets {
 close $channel
 puts "phase_eco: $rerouted nets routed again, [expr {$rerouted - $joined}] of them from scratch"
 
-# The tile's abstract keeps its pins and its shapes within the band at
-# the outline, which the macro was routed against. The port nets that
-# the ECO leaves alone are fixed for the router. Fixing every net with
-# metal in the band left shorts at new cells beside it, so the others
-# are only marked.
-set kept_nets {}
+# The tile's abstract keeps its shapes within the band at the outline,
+# which the macro was routed against. Every net with wires there is
+# fixed for the router, and global routing finds no room in the band,
+# so that new wires keep out of it.
 set fixed_nets {}
 foreach net [$block getNets] {
-    if {[dict exists $touched [$net getName]] || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL" && [llength [$net getBTerms]]} {
+    if {[net_in_band $net] && [$net getWire] ne "NULL"} {
         $net setWireType FIXED
         lappend fixed_nets $net
-    } elseif {$wire ne "NULL" && [wire_in_band $wire]} {
-        $net setDoNotTouch 1
-        lappend kept_nets $net
     }
 }
-puts "phase_eco: [llength $fixed_nets] port nets fixed, [llength $kept_nets] nets with metal in the band left to the router's care"
+puts "phase_eco: [llength $fixed_nets] nets with wires in the band fixed for the router"
 
 global_route -end_incremental
 detailed_route -output_drc [report_file phase_eco_drc.rpt] -or_seed $router_seed -verbose 1
-foreach net $kept_nets {
-    $net setDoNotTouch 0
+
+# A new cell that the router cannot reach beside a fixed wire moves a
+# few sites, and its nets are routed again
+proc violating_new_cells {report} {
+    set cells {}
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {![regexp {srcs:(.*)} $line -> sources]} {
+            continue
+        }
+        foreach source $sources {
+            if {[regexp {^inst:(.*)$} $source -> name]} {
+                set inst [$::block findInst $name]
+            } elseif {[regexp {^net:(.*)$} $source -> name] && ![dict exists $::original_nets $name]} {
+                set inst ""
+                set net [$::block findNet $name]
+                if {$net ne "NULL"} {
+                    foreach iterm [$net getITerms] {
+                        if {![dict exists $::original_status [[$iterm getInst] getName]]} {
+                            lappend cells [$iterm getInst]
+                        }
+                    }
+                }
+                continue
+            } else {
+                continue
+            }
+            if {$inst ne "NULL" && ![dict exists $::original_status [$inst getName]]} {
+                lappend cells $inst
+            }
+        }
+    }
+    close $channel
+    return [lsort -unique $cells]
+}
+
+for {set round 1} {$round <= $eco_route_rounds} {incr round} {
+    set cells [violating_new_cells [report_file phase_eco_drc.rpt]]
+    if {![llength $cells]} {
+        break
+    }
+    puts "phase_eco: round $round moves [llength $cells] new cells that the router could not clear"
+    global_route -start_incremental
+    foreach inst $cells {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $round * 2160}] $y
+        $inst setPlacementStatus PLACED
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![net_in_band $net]} {
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                }
+                touch $net
+            }
+        }
+    }
+    lock_original_cells
+    detailed_placement
+    release_original_cells
+    global_route -end_incremental
+    detailed_route -output_drc [report_file phase_eco_drc.rpt] -or_seed $router_seed -verbose 1
 }
 foreach net $fixed_nets {
     $net setWireType ROUTED
+}
+foreach blockage $band_blockages {
+    odb::dbBlockage_destroy $blockage
 }
 
 filler_placement $filler_cells
