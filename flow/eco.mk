@@ -365,10 +365,10 @@ eco-checks: $(ECO_VIEW)/done $(ECO_TREE)/done
 # Release 1.1 from a clean build: the 1.0 layouts, the fault on 1.0, the
 # ECO with its equivalence and layout difference, both levels' sign-off,
 # the macro's views and flat timing, and the own checks
-.PHONY: signoff release handoff-1.1
+.PHONY: signoff release handoff
 signoff: eco-signoff
 release: eco-release
-handoff-1.1: eco-handoff
+handoff: eco-handoff
 
 eco-signoff:
 	@status=0; \
@@ -380,7 +380,7 @@ eco-signoff:
 
 # The hand-off of release 1.1, in build/eco/view/handoff
 eco-handoff: $(ECO_VIEW)/done
-	$(MAKE) handoff BUILD=$(ECO_VIEW) TOP_TILE_VIEWS=$(ECO_TILE)/views
+	$(MAKE) handoff-views BUILD=$(ECO_VIEW) TOP_TILE_VIEWS=$(ECO_TILE)/views
 
 eco-release:
 	@status=0; \

@@ -38,7 +38,7 @@ HANDOFF_FILES = $(HANDOFF)/eq_top.gds \
 
 HANDOFF_CHECKS = $(HANDOFF_WORK)/gds_cells.log $(HANDOFF_WORK)/lef_abstract.log $(HANDOFF_WORK)/pin_match.log
 
-.PHONY: handoff handoff-check-sdc handoff-check-sdc-bad
+.PHONY: handoff-views handoff-1.0 handoff-check-sdc handoff-check-sdc-bad
 
 # ================================================================
 # Sources from the flow
@@ -198,6 +198,8 @@ $(HANDOFF_WORK)/pin_match.log: $(HANDOFF)/eq_top.lef scripts/check_pin_match.py
 	@python3 scripts/check_pin_match.py $< --macro eq_top --bits 56 > $@ 2>&1; \
 	    $(call handoff_verdict,$@,pin match)
 
+handoff-1.0: handoff-views
+
 # ================================================================
 # Manifest
 # ================================================================
@@ -206,7 +208,9 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) $(HANDOFF_CHECKS) scripts/handoff_manifest
 	@python3 scripts/handoff_manifest.py --commits $(HANDOFF_WORK)/commits --output $@ \
 	    --checks $(HANDOFF_CHECKS) -- $(HANDOFF_FILES)
 
-handoff: $(HANDOFF)/MANIFEST
+# The hand-off of the build in $(BUILD): release 1.0 on the default
+# build, release 1.1 on its view folder (make handoff, in eco.mk)
+handoff-views: $(HANDOFF)/MANIFEST
 	@grep -h '^[a-z ]*: \(PASS\|FAIL\)' $(HANDOFF_CHECKS)
 	@failed="$$(grep -L '^[a-z ]*: PASS' $(HANDOFF_CHECKS))"; \
 	    if [ -n "$$failed" ]; then echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF), FAIL in" $$failed; exit 1; fi
