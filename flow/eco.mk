@@ -331,6 +331,31 @@ eco-diff-bad: $(ECO_TILE)/6_final.def
 	    || { echo "eco difference: the moved cell failed for another reason"; cat $(ECO_TILE)/diff_bad/report.txt; exit 1; }
 	@echo "eco difference: bad input rejected as expected"
 
+# The edited tile's abstract against the frozen one: the regions that
+# only the new abstract covers, placed in the sixteen tiles of the
+# macro's GDS, must keep clear of the macro's own wires, which were
+# routed against 1.0's abstract
+ECO_ABSTRACT = $(ECO_VIEW)/abstract_band
+ECO_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+
+eco-abstract: $(ECO_TILE)/views/eq_tile.lef $(ECO_TOP)/6_final.gds
+	@mkdir -p $(ECO_ABSTRACT)
+	@$(ECO_PYTHON) scripts/abstract_band.py $(TILE_BUILD)/views/eq_tile.lef $(ECO_TILE)/views/eq_tile.lef \
+	    $(ECO_TOP)/6_final.gds > $(ECO_ABSTRACT)/report.txt 2>&1; status=$$?; cat $(ECO_ABSTRACT)/report.txt; exit $$status
+
+# The check must fail on an abstract with one obstruction added under a
+# macro wire
+eco-abstract-bad: $(ECO_TILE)/views/eq_tile.lef $(ECO_TOP)/6_final.gds
+	@mkdir -p $(ECO_ABSTRACT)
+	@$(ECO_PYTHON) scripts/abstract_band.py $(TILE_BUILD)/views/eq_tile.lef $(ECO_TILE)/views/eq_tile.lef \
+	    $(ECO_TOP)/6_final.gds --write-bad $(ECO_ABSTRACT)/bad.lef
+	@if $(ECO_PYTHON) scripts/abstract_band.py $(TILE_BUILD)/views/eq_tile.lef $(ECO_ABSTRACT)/bad.lef \
+	        $(ECO_TOP)/6_final.gds > $(ECO_ABSTRACT)/bad.txt 2>&1; then \
+	    echo "abstract band: an obstruction under a macro wire was not found"; exit 1; fi
+	@grep -q "^fault: M[0-9] macro shape" $(ECO_ABSTRACT)/bad.txt \
+	    || { echo "abstract band: the bad abstract failed for another reason"; cat $(ECO_ABSTRACT)/bad.txt; exit 1; }
+	@echo "abstract band: bad input rejected as expected"
+
 # ================================================================
 # Sign-off of release 1.1
 # ================================================================
@@ -373,7 +398,7 @@ handoff: eco-handoff
 eco-signoff:
 	@status=0; \
 	for step in eco-fault eco-tile eco-tile-equiv eco-diff eco-diff-bad eco-tile-signoff eco-top eco-top-signoff \
-	        eco-checks; do \
+	        eco-checks eco-abstract eco-abstract-bad; do \
 	    $(MAKE) -k $$step || { echo "signoff: $$step failed"; status=1; }; \
 	done; \
 	exit $$status
