@@ -9,11 +9,11 @@ eq_top.spef               equal
 eq_tile.v                 changed  the edited tile's netlist
 eq_tile.spef              changed  the edited tile's parasitics
 README.rst                equal
-eq_top_func_SS.sdc        changed  header comment only, which names the 1.1 build's path to the macro's netlist
-eq_top_func_TT.sdc        changed  header comment only, which names the 1.1 build's path to the macro's netlist
-eq_top_func_FF.sdc        changed  header comment only, which names the 1.1 build's path to the macro's netlist
-eq_top_shift_SS.sdc       changed  header comment only, which names the 1.1 build's path to the macro's netlist
-eq_top_shift_TT.sdc       changed  header comment only, which names the 1.1 build's path to the macro's netlist
-eq_top_shift_FF.sdc       changed  header comment only, which names the 1.1 build's path to the macro's netlist
+eq_top_func_SS.sdc        changed  the header comment, which names the 1.1 build's path to the macro's netlist; the writer may also give two equal derate lines of a memory in another order
+eq_top_func_TT.sdc        changed  the header comment, which names the 1.1 build's path to the macro's netlist; the writer may also give two equal derate lines of a memory in another order
+eq_top_func_FF.sdc        changed  the header comment, which names the 1.1 build's path to the macro's netlist; the writer may also give two equal derate lines of a memory in another order
+eq_top_shift_SS.sdc       changed  the header comment, which names the 1.1 build's path to the macro's netlist; the writer may also give two equal derate lines of a memory in another order
+eq_top_shift_TT.sdc       changed  the header comment, which names the 1.1 build's path to the macro's netlist; the writer may also give two equal derate lines of a memory in another order
+eq_top_shift_FF.sdc       changed  the header comment, which names the 1.1 build's path to the macro's netlist; the writer may also give two equal derate lines of a memory in another order
 eq_top_pins.csv           equal
 eq_top_clock_latency.txt  changed  clock arrivals over the 1.1 tile's registers, and the build's path in its header
