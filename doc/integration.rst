@@ -14,7 +14,10 @@ on ``clk`` (714 ps) and ``aclk`` (1,428 ps). The chip places four copies in
 a row, abutted on their short edges, and copy ``n`` serves carriers ``8n``
 to ``8n+7``.
 
-The notes describe release 1.0. Its layout is tile run ``tile-13`` and
+The notes describe release 1.0, and section 8.1 what release 1.1
+changes. Release 1.1 keeps the macro's layout, pins, abstract and
+constraints, so every figure of sections 1 to 7 stands for it unless
+section 8.1 gives another. Release 1.0's layout is tile run ``tile-13`` and
 macro run ``top-19``, built from commit ``fea96b4`` and rebuilt by the
 clean ``make signoff`` run ``signoff-clean-3`` of commit ``e1ef8a5``,
 with every recorded figure equal. The hand-off views were written from
@@ -420,6 +423,43 @@ the results below.
                            under the project's and the stand-alone SDC, func
                            and shift at SS and FF (largest difference 0.0 ps)
    ==============  ======  ========================================================
+
+8.1 Release 1.1
+---------------
+
+Release 1.1 edits the routed tile in all sixteen places (the phase loop
+ECO) and leaves the macro's own layout as it was. A chip that placed
+release 1.0 takes release 1.1 with the same floorplan, pins, supply
+straps and constraints. The hand-off of release 1.1 was written from the
+build of ``signoff-clean-6`` (run ``handoff-4``); ``make handoff-diff``
+compares it with the manifest of release 1.0 file by file, with the
+results below.
+
+.. table:: Hand-off of release 1.1 against release 1.0
+
+   ==================================  =======  ===============================================
+   File                                State    Reason
+   ==================================  =======  ===============================================
+   ``eq_top.lef``                      equal
+   ``eq_top_pins.csv``                 equal
+   ``eq_top.v``, ``eq_top.spef``       equal    the macro's own netlist and wires are 1.0's
+   ``README.rst``                      equal
+   ``eq_top.gds``                      changed  the edited tile in all sixteen places
+   ``eq_tile.v``, ``eq_tile.spef``     changed  the edited tile's netlist and parasitics
+   ``eq_top_SS.lib`` and TT, FF        changed  written with the 1.1 tile's views and netlist
+   ``eq_top_*.sdc`` (six files)        changed  the header comment, which names the build's
+                                                path to the netlist, and at SS and FF the
+                                                order of two equal derate lines; every
+                                                constraint is 1.0's
+   ``eq_top_clock_latency.txt``        changed  arrivals over the 1.1 tile's registers
+   ==================================  =======  ===============================================
+
+The new timing views agree with routed timing within 2.25 ps (macro, at SS) and
+2.92 ps (tile, at TT) on every port arc at SS, TT and FF (model comparison of ``signoff-clean-6``).
+The balancing figure at the ``clk`` reference register is 434.0 ps at
+SS, 329.1 ps at TT and 274.9 ps at FF, as in release 1.0: the reference
+register is one of the macro's own, whose clock path the ECO did not
+touch.
 
 9. Known Limitations
 ====================

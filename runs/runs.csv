@@ -56,3 +56,26 @@ top-sign-19b,2026-12-21,eq_top,whole sign-off,12.1,0.0,7.8,-,0,5269.8,e1ef8a5,"i
 top-release-1,2026-12-21,eq_top,release sign-off,12.1,0.0,7.8,-,0,5269.8,e1ef8a5,"on the build of signoff-clean-3, 7 jobs, beside top-sign-19b: SIGNOFF PASS, 30 checks, record 19 of 19 equal; drc 0 judged markers in 209 of 1045 windows"
 signoff-clean-3,2026-12-21,both,make signoff from a clean clone,12.1,0.0,7.8,-,0,5269.8,e1ef8a5,"fresh clone, empty HOME and build, no record option, exit 0 after 3 h 40 min with the release runs beside it: SIGNOFF PASS at both levels (tile 27, macro 30), records equal; flat timing, model comparison (worst 3.11 ps), reference, reset, SLVT 17.00% all levels, pins and scan pass"
 handoff-2,2026-12-21,eq_top,hand-off views,-,-,-,-,-,-,e1ef8a5,"make handoff on the build of signoff-clean-3, clean tree: 18 files and manifest; lef abstract and pin match PASS, gds cells FAIL (memories empty in the kit); sdc match PASS at 0.0 ps in func and shift at SS and FF, bad SDC rejected; balancing 434.0 / 329.1 / 274.9 ps"
+rebuild-1,2026-12-22,both,flow to GDS and views,-,-,-,0,0,-,e1ef8a5,"fresh clone of e1ef8a5, empty build: both levels' flow through GDS and views, hand-off handoff-3; tile DEF sha256 846e6aca..., macro DEF 8d9aa548..."
+tile-sign-13c,2026-12-22,eq_tile,whole sign-off,10.0,0.0,12.5,0,0,2585.5,e1ef8a5,"on rebuild-1: SIGNOFF PASS, 28 checks with the lock; record 18 of 18 equal; rtl 7485 of 7958 compare points proved, 473 in u_back_rotate on random cycles; equiv proved"
+top-equiv-1,2026-12-22,eq_top,equiv and rtl checks,-,-,-,-,-,-,e1ef8a5,"on rebuild-1, the two checks alone: both proved in full at the macro's level, tiles and memories at their pins"
+handoff-3,2026-12-22,eq_top,hand-off views,-,-,-,-,-,-,e1ef8a5,"make handoff on rebuild-1, clean tree: 18 files and manifest, kept as runs/release_1_manifest.txt; lef abstract and pin match PASS, gds cells FAIL (memories empty in the kit)"
+phase-error-1,2026-12-22,eq_tile,bench and model test,-,-,-,-,-,-,e1ef8a5,"release 1.0 sources with the phase error test patch: the new run fails on all 16 tiles, means -5.46 to -6.46 phase steps against 1.0, model and RTL equal; the 11 earlier runs pass"
+eco-1,2026-12-22,eq_tile,phase loop ECO,-280.5,-13073.0,3.9,-,-,-,-,"first RTL (18- and 24-bit accumulators), cones of the changed registers rebuilt from synthesis: 467 new cells; setup -280 ps at SS on new adder and reset paths"
+eco-2,2026-12-22,eq_tile,phase loop ECO,-101.0,-1775.2,32.2,-,-,-,-,"registered carries, nets paired by their values under random states: 95 new cells; new loads slow 1.0 paths"
+eco-3,2026-12-22,eq_tile,phase loop ECO,-186.9,-11161.5,9.1,-,-,-,-,"carry of the frequency fraction a symbol late; 35 new flops hung on one clock leaf"
+eco-4,2026-12-22,eq_tile,phase loop ECO,-2.4,-3.3,32.2,-,-,-,-,"at most two new flops per ungated leaf, routed nets isolated by a buffer, repair of new logic only with a 40 ps aim"
+eco-5,2026-12-22,eq_tile,phase loop ECO,1.7,0.0,5.6,-,0,-,-,"Vt swaps of routed cells on extracted wires, sizes kept (size changes had left 17 router markers); macro trace found 10 shorts into the tiles, where the ECO moved wires in the abstract's band"
+eco-6,2026-12-22,eq_tile,phase loop ECO,3.8,0.0,5.6,-,0,2617.7,85bd12c,"every routed net with wires in the band fixed for the router: macro trace clean; 24 abstract shapes of two nets still differ; flow setup +3.8 ps SS, hold +5.6 ps FF"
+signoff-clean-4,2026-12-22,both,make signoff from a clean clone,-,-,-,-,-,-,b7da289,"stopped by a machine stop before it ended; nothing of it is used"
+signoff-clean-5,2026-12-22,both,make signoff from a clean clone,7.4,0.0,12.4,-,0,2617.7,b7da289,"fresh clone, empty HOME and build: exit 0 after 1 h 40 min, SIGNOFF PASS at both levels; its build was lost at a machine stop before its reports were kept, so no figure of it is used; repeated as signoff-clean-6"
+signoff-clean-6,2026-12-22,both,make signoff from a clean clone,7.4,0.0,12.4,-,0,2617.7,fe07c01,"fresh clone, empty HOME and build, both record options, 8 jobs: exit 0 after 1 h 41 min; fault on 1.0 RTL only; ECO equivalence and layout difference PASS; SIGNOFF PASS at both levels (tile 28 checks, macro 29); flat timing, model comparison (worst 2.92 ps), reference, reset, SLVT 17.43% all levels, pins, scan and abstract check pass"
+phase-error-2,2026-12-22,eq_tile,bench test,-,-,-,-,-,-,fe07c01,"bench run phase_error in tile-sign-eco-1 and top-sign-eco-1 on the 1.1 RTL: every tile's mean settled phase error -0.03 to +0.07 step, spread 30.5 to 32.1; pass"
+tile-sign-eco-1,2026-12-22,eq_tile,whole sign-off,7.4,0.0,12.4,0,0,2617.7,fe07c01,"in signoff-clean-6: SIGNOFF PASS, 28 checks with the lock and frozen; drop 0.085% VDD 0.079% VSS; 10.36 mW; drc 0 judged in 36 of 49 windows; rtl 481 of 8063 points on random cycles, equiv proved; recorded"
+top-sign-eco-1,2026-12-22,eq_top,whole sign-off,15.0,0.0,7.8,-,0,5269.8,fe07c01,"in signoff-clean-6: SIGNOFF PASS, 29 checks with the lock; drc 0 judged markers in 209 of 1045 windows; routing 0; lvs PASS; drop 1.08% VDD 1.05% VSS; 272.67 mW; skew 38.2 ps; recorded"
+tile-release-eco-1,2026-12-22,eq_tile,release sign-off,7.4,0.0,12.4,0,0,2617.7,fe07c01,"make release on the build of signoff-clean-6, 8 jobs: SIGNOFF PASS, 29 checks with the lock, record 18 of 18 equal"
+top-release-eco-1,2026-12-22,eq_top,release sign-off,15.0,0.0,7.8,-,0,5269.8,fe07c01,"make release on the build of signoff-clean-6, 8 jobs: SIGNOFF PASS, 30 checks, record 19 of 19 equal; drc 0 judged markers in 209 of 1045 windows; routing 0"
+top-drc-seed-1,2026-12-22,eq_top,drc only,-,-,-,-,0,-,fe07c01,"signoff run --only drc --seed 1 -j 3 on the build of signoff-clean-6: drc PASS, 0 judged markers in 209 of 1045 windows (SIGNOFF PARTIAL, as --only gives)"
+top-drc-seed-2,2026-12-22,eq_top,drc only,-,-,-,-,0,-,fe07c01,"signoff run --only drc --seed 2 -j 3 on the build of signoff-clean-6: drc PASS, 0 judged markers in 209 of 1045 windows (SIGNOFF PARTIAL, as --only gives)"
+handoff-4,2026-12-22,eq_top,hand-off views,-,-,-,-,-,-,fe07c01,"make handoff of release 1.1 on the build of signoff-clean-6 after the release runs, clean tree: 18 files and manifest (kept as runs/release_1_1_manifest.txt); lef abstract and pin match PASS, gds cells FAIL (memories empty in the kit); make handoff-diff PASS against release 1.0, bad manifest rejected; balancing 434.0 / 329.1 / 274.9 ps; make handoff-check-sdc with BUILD=build/eco/view (at 9ee5026, no input changed): sdc match PASS at 0.0 ps in func and shift at SS and FF, bad SDC rejected"
+handoff-5,2026-12-22,eq_top,hand-off views,-,-,-,-,-,-,fe07c01,"make handoff-1.0 on the build of signoff-clean-6 after handoff-4, clean tree: matches runs/release_1_manifest.txt in 15 of 18 files; GDS differs by its write date (equal size), func_TT and shift_TT SDCs at equal size; the six 1.1 SDCs differ from these only in the header path and, at SS and FF, the order of two equal derate lines"
