@@ -216,12 +216,21 @@ $(ECO_TILE)/eq_tile_routed.png: $(ECO_TILE)/6_final.def flow/lib/picture.py
 	    -rd png_file=$@ -rd groups="$(TILE_PICTURE_GROUPS)" > $(ECO_TILE)/logs/picture.log 2>&1 \
 	    || { tail -20 $(ECO_TILE)/logs/picture.log; exit 1; }
 
+# The ECO's cells over the 1.0 tile: added, removed and with another
+# master, and the band of the abstract (doc/img/eq_tile_eco.png is a copy)
+$(ECO_TILE)/eq_tile_eco.png: $(ECO_TILE)/6_final.def $(TILE_BUILD)/6_final.def flow/lib/eco_picture.py
+	@echo "eq_tile_eco: picture of the ECO"
+	@klayout -zz -r flow/lib/eco_picture.py -rd old_def=$(TILE_BUILD)/6_final.def -rd new_def=$< \
+	    -rd lef_files="$(TECH_LEF) $(CELL_LEFS)" -rd band=$(TILE_ABSTRACT_BAND) -rd png_file=$@ \
+	    > $(ECO_TILE)/logs/eco_picture.log 2>&1 \
+	    || { tail -20 $(ECO_TILE)/logs/eco_picture.log; exit 1; }
+
 # The edited netlist against the 1.1 RTL
 eco-tile-equiv: $(ECO_TILE)/6_final.v
 	@echo "eq_tile_eco: equivalence"
 	@$(call equiv_run,eq_tile,$(ECO_TILE_RTL),$<,$(ECO_TILE)/equiv,scan_out,scan_en,clk)
 
-eco-tile: eco-tile-results eco-tile-views $(ECO_TILE)/eq_tile_routed.png
+eco-tile: eco-tile-results eco-tile-views $(ECO_TILE)/eq_tile_routed.png $(ECO_TILE)/eq_tile_eco.png
 
 # ================================================================
 # The macro of release 1.1
