@@ -171,6 +171,12 @@ and the layout difference (`make eco-diff`) finds no cell moved or
 resized and no connection changed outside the ECO. The edited netlist
 is proved equivalent to a synthesis of the 1.1 RTL.
 
+![The ECO over the routed 1.0 tile: 242 cells added (red), most of them beside the phase loop near the bottom edge, 4 removed (blue), 7 with another Vt (yellow), and the 2 um band of the abstract (green)](doc/img/eq_tile_eco.png)
+
+The picture is written by `make eco-tile` (`flow/lib/eco_picture.py`)
+from the 1.0 and the 1.1 DEF of `signoff-clean-6`; the file in
+`doc/img/` is a copy.
+
 | Item | Result | Run |
 |---|---|---|
 | Clean clone, `make signoff` at `fe07c01` | exit 0 after 1 h 41 min; SIGNOFF PASS at both levels (tile 28 checks, the lock and `frozen` among them, in `tile-sign-eco-1`; macro 29 in `top-sign-eco-1`), figures recorded; fault on 1.0, ECO equivalence, layout difference, flat timing, clock reports, model comparison, reference, reset, SLVT share, pin match, scan and abstract check pass | `signoff-clean-6` |
