@@ -194,6 +194,9 @@ from the 1.0 and the 1.1 DEF of `signoff-clean-6`; the file in
 
 The manifest of the 1.1 hand-off is kept in `runs/release_1_1_manifest.txt`,
 so that a later release compares against it.
+The test command (`.ci/run`, that is `make -k ci`, in a fresh clone with
+an empty HOME) passed on `fe07c01` in 24 min, on `7d2097b` in 30 min
+and on `c66e398` in 28 min.
 
 Open at release 1.1:
 
