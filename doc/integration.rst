@@ -246,12 +246,15 @@ given below.
    ``s_axi_aresetn``  aclk    ``u_reset.u_aclk_sync``      as ``rst_n``                      +480.2 ps at SS
    =================  ======  ===========================  ================================  ==============
 
-The number of clock edges from a change of each pin to its effect is
-given in *Sneezeweed-EQ Interface*, section 6.1. A reset of one domain alone is allowed at any time, with the
-outcomes listed in section 6.2 of the same document. After ``rst_n`` the
-tiles wait for the next ``smp_sync`` and train on the PRBS preamble before
-``sym_valid`` rises. In ``test_mode`` both synchronizers are bypassed, and
-the tester drives both resets on the shift clock.
+``rst_n`` must stay low for at least 5 ``clk`` cycles, and
+``s_axi_aresetn`` for at least 4 ``aclk`` cycles. The number of clock edges
+from a change of each pin to its effect is given in
+*Sneezeweed-EQ Interface*, section 6.1. A reset of one domain alone is
+allowed at any time, with the outcomes listed in section 6.2 of the same
+document. After ``rst_n`` the tiles wait for the next ``smp_sync`` and train
+on the PRBS preamble before ``sym_valid`` rises. In ``test_mode`` both
+synchronizers are bypassed, and the tester drives both resets on the shift
+clock.
 
 5. Samples and Markers
 ======================

@@ -124,19 +124,28 @@ phase or frequency, in the same cycle, and the rest of that update group
 still updates. The update group counts every symbol from the first training
 symbol, whether or not an update takes place.
 
-.. table:: When the tile samples its settings
+The cycle in which the tile samples each input for a symbol, and in which it
+signals the symbol's events, is given below. Cycles are counted from the one
+in which the symbol's word is at ``smp_data``.
 
-   ==================================  ============================================
-   Input                               Sampled
-   ==================================  ============================================
-   ``cfg_format``, ``cfg_tile_id``     at the decision of each symbol
-   ``cfg_train_len``                   when training starts
-   ``cfg_mu_phase``, ``cfg_mu_freq``   at the phase detector of each symbol
-   ``cfg_mu_tap``                      at the gradient of each symbol
-   ``cfg_adapt``, ``tap_hold``         in the cycle that writes the taps
-   ``tap_restart``                     at once; the symbol at the decision in that
-                                       cycle is already in Acquire
-   ==================================  ============================================
+.. table:: When the tile samples its settings and signals events
+
+   ==================================  ============================================  =====
+   Port                                Sampled or driven                             Cycle
+   ==================================  ============================================  =====
+   ``cfg_format``, ``cfg_tile_id``     at the decision of each symbol                9
+   ``cfg_train_len``                   when training starts, at the decision of the  9
+                                       marked symbol
+   ``cfg_mu_phase``, ``cfg_mu_freq``   at the phase detector of each symbol          10
+   ``cfg_mu_tap``                      at the gradient of each symbol                12
+   ``cfg_adapt``, ``tap_hold``         in the cycle that writes the taps             13
+   ``tap_restart``                     at once, and the symbol at the decision in    9
+                                       that cycle is already in Acquire. A symbol
+                                       decided in the cycle of a restart does not
+                                       start training, even when marked.
+   ``evt_sym_err``, ``evt_sat``        driven in the cycle in which the symbol's     10
+                                       ``sym_soft`` is at the port
+   ==================================  ============================================  =====
 
 ``evt_sym_err`` is one pulse for each training symbol whose decision differs
 from the training symbol in either part. ``evt_sat`` is one pulse for each
@@ -151,7 +160,8 @@ reaches ``xl_dout`` and ``xr_dout`` 2 cycles after ``smp_data``.
 
 The AXI4-Lite slave has a 12-bit byte address and 32-bit data. It holds one
 write and one read at a time, takes the write address and data in either
-order, and serves one access at a time. When a write and a read wait
+order, and serves one access at a time. Each READY is low from its transfer
+until the response of that access is taken. When a write and a read wait
 together, the kind that was not served last goes first. Address bits 1 and
 0 are ignored. ``WSTRB`` enables each byte of a register. Unmapped addresses
 read as 0 and ignore writes, with OKAY. Reserved bits read as 0, and writes
@@ -217,6 +227,12 @@ below.
 A write is answered once it has taken effect. An apply has then loaded the
 shadows, a clear has been made, and a store word has been written.
 
+A new shadow value reaches the tiles' ``cfg_*`` ports one ``clk`` cycle
+after it enters the shadow, also when the shadows take the register file
+after ``rst_n``. Counted as in section 5.1, the settings of an apply are in
+the shadows from cycle 5 and at the tiles' ports from cycle 6. Section 2
+gives the cycle in which a tile samples each of them.
+
 3.2 Commands and Status
 -----------------------
 
@@ -259,15 +275,17 @@ reset sets all three to 0 at the edge at which it clears ``RVALID`` and
 
 Each carrier ``c`` has a 64-word delay line. At every ``smp_sync`` the
 measured delay is the number of cycles from the latest ``smp_mark[c]`` to
-``smp_sync``, 0 when both come in one cycle. If that marker came 64 or more
-cycles before, ``DESKEW_ERR`` bit ``c`` (early) is set, and if no marker came
-since the previous ``smp_sync`` bit ``8 + c`` (late) is set. In both cases
-the active delay keeps its value. Otherwise the measured delay becomes the
-active delay, unless ``DESKEW_OVR`` bit ``c`` is set, when the override delay
-is used. Every carrier's marked word then reaches its tiles in the same
-cycle, a fixed number of cycles after ``smp_sync``, together with the tiles'
-``smp_mark``. Delays 1 to 63 are read from the memory and a delay of 0 comes
-from the write-data register through a bypass of equal latency.
+``smp_sync``, 0 when both come in one cycle. A marker in the cycle of a
+``smp_sync`` belongs to that ``smp_sync``. If the latest marker came 64 or
+more cycles before, ``DESKEW_ERR`` bit ``c`` (early) is set. If no marker
+came since the previous ``smp_sync``, only bit ``8 + c`` (late) is set. In
+both cases the active delay keeps its value. Otherwise the measured delay
+becomes the active delay, unless ``DESKEW_OVR`` bit ``c`` is set, when the
+override delay is used. Every carrier's marked word then reaches its tiles
+in the same cycle, a fixed number of cycles after ``smp_sync``, together
+with the tiles' ``smp_mark``. Delays 1 to 63 are read from the memory and
+a delay of 0 comes from the write-data register through a bypass of equal
+latency.
 
 4.1 Timing
 ----------
@@ -390,9 +408,10 @@ sequences in ``clk`` cycles are given below.
 Each tile's steps fall on fixed cycles of its turn. Cycle 0 starts at the
 ``clk`` edge that coincides with the ``aclk`` edge on which the slave takes
 the last transfer (``AW`` or ``W``) of the ``COMMAND`` write, when no other
-access waits or runs. The turn of tile ``t`` starts in cycle 5 plus the
-lengths of the turns before it. The cycles of the steps at the tile's
-ports, counted from the start of its turn, are given below.
+access waits or runs. Otherwise cycle 0 is later, and its cycle is free. The
+turn of tile ``t`` starts in cycle 5 plus the lengths of the turns before
+it. The cycles of the steps at the tile's ports, counted from the start of
+its turn, are given below.
 
 .. table:: Step timing at the tile ports
 
@@ -427,7 +446,8 @@ on its shadows.
 Edges are counted from the first rising edge of the domain's clock that sees
 the pin's new level. A change of the pin close to an edge can be seen one
 edge later. In ``test_mode`` the synchronizers are bypassed and each count
-is 2 edges less. The counts are given below.
+is 2 edges less. The least low time of each pin and the counts are given
+below.
 
 .. table:: Reset timing
 
@@ -437,9 +457,11 @@ is 2 edges less. The counts are given below.
    ``rst_n`` falls                 tiles' ``rst_n`` low after ``clk`` edge 5,
                                    top registers reset at edge 6, ``sym_valid``
                                    and ``sym_mark`` 0 after edge 6
+   ``rst_n`` low                   must last at least 5 ``clk`` cycles
    ``rst_n`` rises                 normal operation from ``clk`` edge 6
    ``s_axi_aresetn`` falls         READY, ``BVALID`` and ``RVALID`` 0 after
                                    ``aclk`` edge 4
+   ``s_axi_aresetn`` low           must last at least 4 ``aclk`` cycles
    ``s_axi_aresetn`` rises         READY high after ``aclk`` edge 4, unless a
                                    ``clk`` request is still outstanding
    ==============================  ===========================================
@@ -475,9 +497,10 @@ reaches that domain during this time or when the reset cuts it off. An
 access whose last transfer (``AR``, or the later of ``AW`` and ``W``) the
 slave takes while the ``clk`` logic is held in reset is refused as well,
 even when it waits behind another access and would reach the ``clk`` domain
-after the reset. One taken after the ``clk`` logic leaves reset is performed
-normally. An access cut off by the reset may have taken effect before its
-SLVERR.
+after the reset. One taken before the reset that reaches the ``clk`` domain
+only after it is performed normally, and so is one taken after the ``clk``
+logic leaves reset. An access cut off by the reset may have taken effect
+before its SLVERR.
 
 An ``s_axi_aresetn`` reset drops the response of an access in progress. A
 request that the ``clk`` domain has not yet taken is cancelled, and one that

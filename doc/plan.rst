@@ -231,8 +231,10 @@ A tile has three states.
    ===========  =====================================================  ===========
 
 Reset, a warm restart and the retrain command put the tile into Acquire. A
-marked symbol in Acquire is the first training symbol ``m0`` and restarts the
-PRBS generator. With ``cfg_train_len = 0`` the marked symbol is already in
+symbol decided in the cycle of a restart does not start training, even when
+marked. Any other marked symbol in Acquire is the first training symbol
+``m0`` and restarts the PRBS generator.
+With ``cfg_train_len = 0`` the marked symbol is already in
 Track. Markers in Train and Track change nothing but ``sym_mark``. Only reset
 changes the taps, phase and frequency to their reset values.
 
