@@ -75,7 +75,7 @@ include flow/eco.mk
 # detailed routing with its equivalence and early checks, the tile's
 # ECO with its equivalence and layout difference, and the project's own
 # checks with their bad inputs.
-ci: eco-function eco-fault tile-ci tile tile-check-fault tile-early top-ci top-views \
+ci: eco-function eco-fault eco-fault-1-1 eco-fault-1-1-bad tile-ci tile tile-check-fault tile-early top-ci top-views \
     eco-tile-results eco-tile-equiv eco-diff eco-diff-bad \
     check-reset check-vt check-pins check-scan \
     check-reset-bad check-vt-bad check-pins-bad check-scan-bad check-models-bad \

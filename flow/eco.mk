@@ -9,10 +9,11 @@
 # made by cell edits on its routed database. The macro keeps its 1.0
 # layout and takes the edited tile's views.
 
-ECO_PATCHES    = eco/phase_error_test.patch eco/phase_fraction.patch
+ECO_PATCHES    = eco/phase_error_test.patch eco/phase_fraction.patch eco/phase_settle_test.patch
 ECO_SOURCES    = rtl tb model tests designs design.json doc
 ECO_TREE       = $(BUILD)/eco/tree
 ECO_FAULT_TREE = $(BUILD)/eco/fault_tree
+ECO_FAULT_1_1_TREE = $(BUILD)/eco/fault_1_1_tree
 ECO_TILE       = $(BUILD)/eq_tile_eco
 ECO_TOP        = $(BUILD)/eq_top_eco
 
@@ -32,7 +33,7 @@ ECO_SUBSTITUTES = u_phase_loop.freq[5]:u_phase_loop.theta_carry:u_phase_loop\.th
 # The carry into f takes the place of 1.0's rounding bit, in its flop
 ECO_RENAMES = u_phase_loop.freq_carry=u_phase_loop.freq_round
 
-.PHONY: eco-tree eco-fault eco-function eco-tile eco-tile-results eco-tile-views eco-tile-equiv \
+.PHONY: eco-tree eco-fault eco-fault-1-1 eco-fault-1-1-bad eco-function eco-tile eco-tile-results eco-tile-views eco-tile-equiv \
         eco-tile-signoff eco-top eco-top-signoff eco-diff eco-diff-bad eco-checks eco-signoff eco-handoff eco-release
 
 # ================================================================
@@ -65,6 +66,10 @@ $(ECO_FAULT_TREE)/done: $(BUILD)/eco/stamps/tree
 	$(call eco_copy,$(ECO_FAULT_TREE),$(firstword $(ECO_PATCHES)))
 	@touch $@
 
+$(ECO_FAULT_1_1_TREE)/done: $(BUILD)/eco/stamps/tree
+	$(call eco_copy,$(ECO_FAULT_1_1_TREE),$(wordlist 1,3,$(ECO_PATCHES)))
+	@touch $@
+
 eco-tree: $(ECO_TREE)/done
 
 # Design files of the copies, with every path into the copy, for the
@@ -77,6 +82,9 @@ $(BUILD)/eco/eq_top.json: $(ECO_TREE)/done flow/eco_design.py
 
 $(BUILD)/eco/fault_eq_tile.json: $(ECO_FAULT_TREE)/done flow/eco_design.py
 	python3 flow/eco_design.py $(ECO_FAULT_TREE)/designs/eq_tile.json $(ECO_FAULT_TREE) $@
+
+$(BUILD)/eco/fault_1_1_eq_tile.json: $(ECO_FAULT_1_1_TREE)/done flow/eco_design.py
+	python3 flow/eco_design.py $(ECO_FAULT_1_1_TREE)/designs/eq_tile.json $(ECO_FAULT_1_1_TREE) $@
 
 # ================================================================
 # The fault on release 1.0
@@ -96,6 +104,34 @@ eco-fault: $(BUILD)/eco/fault_eq_tile.json
 	    grep -q "mean settled phase error" $(BUILD)/signoff_runs/eco_fault/bench/*phase_error*.log || \
 	    { echo "eco: the 1.0 run failed otherwise than on the settled phase error"; grep "fail run/" $(BUILD)/eco/fault.log; exit 1; }
 	@echo "eco: the phase error test fails on the 1.0 RTL, and only there, as it must"
+
+# The settled phase error at the lowest and highest mu_freq on the 1.1
+# RTL, whose frequency fraction has 6 bits: both runs at mu_freq 15 must
+# fail on the bar, and every other run must pass
+ECO_FAULT_1_1_RUNS = test=phase_error,case=settle_qam16_high,settle=70000 test=phase_error,case=settle_qpsk_high,settle=70000
+
+ECO_FAULT_1_1_DESIGN = fault_1_1_eq_tile
+
+eco-fault-1-1: $(BUILD)/eco/$(ECO_FAULT_1_1_DESIGN).json
+	@rm -rf $(BUILD)/signoff_runs/eco_fault_1_1
+	@if signoff run signoff/eq_tile_fault.toml -D fault=$(ECO_FAULT_1_1_DESIGN) -j $(THREADS) --only bench \
+	        --out $(BUILD)/signoff_runs/eco_fault_1_1 > $(BUILD)/eco/fault_1_1.log 2>&1; then \
+	    echo "eco: the settled phase error runs pass on the 1.1 RTL, so they show no fault"; exit 1; fi
+	@failed="$$(grep -o 'fail run/[^:]*' $(BUILD)/eco/fault_1_1.log | sed 's|fail run/||; s|,cases=[^,]*||' | sort | tr '\n' ' ')"; \
+	    if [ "$$failed" != "$(ECO_FAULT_1_1_RUNS) " ]; then \
+	        echo "eco: on the 1.1 RTL the runs that failed were: $$failed"; exit 1; fi
+	@for run in settle_qam16_high settle_qpsk_high; do \
+	    grep -q "mean settled phase error" $(BUILD)/signoff_runs/eco_fault_1_1/bench/*$$run*.log || \
+	    { echo "eco: $$run failed otherwise than on the settled phase error"; exit 1; }; done
+	@echo "eco: both runs at mu_freq 15 fail on the 1.1 RTL, and only these, as they must"
+
+# The check must fail on the mended RTL, whose runs all pass
+eco-fault-1-1-bad: $(BUILD)/eco/eq_tile.json
+	@if $(MAKE) --no-print-directory eco-fault-1-1 ECO_FAULT_1_1_DESIGN=eq_tile > $(BUILD)/eco/fault_1_1_bad.log 2>&1; then \
+	    echo "eco: the 1.1 fault check passed on the mended RTL"; exit 1; fi
+	@grep -q "pass on the 1.1 RTL, so they show no fault" $(BUILD)/eco/fault_1_1_bad.log || \
+	    { echo "eco: the 1.1 fault check failed on the mended RTL for another reason"; tail -5 $(BUILD)/eco/fault_1_1_bad.log; exit 1; }
+	@echo "eco: the 1.1 fault check rejects the mended RTL, as it must"
 
 # Bench, coverage and mutants of release 1.1
 eco-function: $(BUILD)/eco/eq_tile.json $(BUILD)/eco/eq_top.json
@@ -406,7 +442,7 @@ handoff: eco-handoff
 
 eco-signoff:
 	@status=0; \
-	for step in eco-fault eco-tile eco-tile-equiv eco-diff eco-diff-bad eco-tile-signoff eco-top eco-top-signoff \
+	for step in eco-fault eco-fault-1-1 eco-fault-1-1-bad eco-tile eco-tile-equiv eco-diff eco-diff-bad eco-tile-signoff eco-top eco-top-signoff \
 	        eco-checks eco-abstract eco-abstract-bad; do \
 	    $(MAKE) -k $$step || { echo "signoff: $$step failed"; status=1; }; \
 	done; \
