@@ -9,7 +9,8 @@
 # made by cell edits on its routed database. The macro keeps its 1.0
 # layout and takes the edited tile's views.
 
-ECO_PATCHES    = eco/phase_error_test.patch eco/phase_fraction.patch eco/phase_settle_test.patch
+ECO_PATCHES    = eco/phase_error_test.patch eco/phase_fraction.patch eco/phase_settle_test.patch \
+                 eco/freq_fraction.patch
 ECO_SOURCES    = rtl tb model tests designs design.json doc
 ECO_TREE       = $(BUILD)/eco/tree
 ECO_FAULT_TREE = $(BUILD)/eco/fault_tree
@@ -25,7 +26,7 @@ eco_tile_run = @echo "eq_tile_eco: $(2)"; mkdir -p $(ECO_TILE)/logs; \
 ECO_TILE_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/eq_tile.json"))["files"]))')
 
 # Registers whose next state the ECO rebuilds, from the RTL patch
-ECO_REGISTERS = u_phase_loop\.(theta_fraction|theta_carry|freq_fraction|freq_carry|fraction_step|fraction_round|coarse_delay|mu_freq_delay)(\[[0-9]+\])?
+ECO_REGISTERS = u_phase_loop\.(theta_fraction|theta_carry|freq_fraction|freq_carry|fraction_step|coarse_delay|mu_freq_delay)(\[[0-9]+\])?
 
 # Registers whose output the new carries replace at the adders
 ECO_SUBSTITUTES = u_phase_loop.freq[5]:u_phase_loop.theta_carry:u_phase_loop\.theta\[[0-9]+\]

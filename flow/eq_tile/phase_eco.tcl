@@ -28,7 +28,7 @@ set eco_setup_margin 40
 
 # The last pass on extracted wires keeps this much in hand, for the
 # final report's own reference register
-set eco_swap_margin 5
+set eco_swap_margin 8
 
 # Rounds of moving new cells that the router cannot clear
 set eco_route_rounds 3
@@ -587,6 +587,9 @@ foreach flop $added_flops {
     set best_distance 0
     foreach other $scan_flops {
         set leaf [[[$other findITerm CLK] getNet] getName]
+        if {[[[$other findITerm CLK] getNet] isDoNotTouch] || [[[$other findITerm SE] getNet] isDoNotTouch]} {
+            continue
+        }
         if {![dict get $ungated $leaf] || [net_in_band [[$other findITerm CLK] getNet]]
             || [net_in_band [[$other findITerm SE] getNet]] || [net_in_band [[$other findITerm QN] getNet]]} {
             continue
@@ -859,6 +862,49 @@ foreach net [$block getNets] {
 }
 repair_timing -setup -sequence vt_swap -setup_margin $eco_swap_margin
 keep_original_sizes
+
+# Repair leaves flops and the fixed port buffers at their Vt. The cells
+# of the setup paths still short of the margin at SS, those included,
+# take the SLVT twin of their master, which has the same pins, so the
+# port buffers stay where they are and keep their wires.
+proc swap_path_cells {margin} {
+    set swapped 0
+    foreach path [find_timing_paths -path_delay max -corner SS -group_path_count 200 \
+                      -endpoint_path_count 1 -slack_max $margin] {
+        foreach point [get_property $path points] {
+            set pin_name [get_full_name [get_property $point pin]]
+            set slash [string last / $pin_name]
+            if {$slash < 0} {
+                continue
+            }
+            set inst [$::block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL" || ([$inst isDoNotTouch] && ![regexp {^(input|output)[0-9]+$} [$inst getName]])} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.*)_ASAP7_75t_[LR]$} $master -> base]} {
+                continue
+            }
+            set twin [$::db findMaster ${base}_ASAP7_75t_SL]
+            if {$twin ne "NULL"} {
+                set fixed [$inst isDoNotTouch]
+                $inst setDoNotTouch 0
+                $inst swapMaster $twin
+                $inst setDoNotTouch $fixed
+                incr swapped
+            }
+        }
+    }
+    return $swapped
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+    set count [swap_path_cells $eco_swap_margin]
+    puts "phase_eco: swap round $round, $count path cells to SLVT"
+    if {$count == 0} {
+        break
+    }
+}
 foreach net $held_nets {
     $net setDoNotTouch 0
 }
