@@ -16,6 +16,8 @@ gds   = "build/eq_top/6_final.gds"
 # ================================================================
 
 # The tile's own whole run judges the tile; its report is found here
+# Each tile counts in the macro's power and drop at the power that its
+# own whole run, named by report, measured
 [[macro]]
 name   = "eq_tile"
 lef    = "build/eq_tile/views/eq_tile.lef"

@@ -18,6 +18,8 @@ gds   = "build/eco/view/eq_top/6_final.gds"
 # Tile
 # ================================================================
 
+# Each tile counts in the macro's power and drop at the power that its
+# own whole run, named by report, measured
 [[macro]]
 name   = "eq_tile"
 lef    = "build/eq_tile_eco/views/eq_tile.lef"

@@ -102,9 +102,6 @@ reason = "test_mode takes both resets past their synchronizers, and the tester d
 [power]
 mode = "func"
 
-# Each tile counts at the power of the workload in its own whole run
-# (10.09 mW), which sign-off does not take from that run unasked
-macro_mw.eq_tile = 10.09
 sources.VDD = [
     ["M9", 15.556, 9.0], ["M9", 15.556, 15.0], ["M9", 15.556, 21.0],
     ["M9", 55.556, 9.0], ["M9", 55.556, 15.0], ["M9", 55.556, 21.0],
