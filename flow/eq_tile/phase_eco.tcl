@@ -866,7 +866,8 @@ keep_original_sizes
 # Repair leaves flops and the fixed port buffers at their Vt. The cells
 # of the setup paths still short of the margin at SS, those included,
 # take the SLVT twin of their master, which has the same pins, so the
-# port buffers stay where they are and keep their wires.
+# port buffers stay where they are and keep their wires. Clock gates
+# keep their Vt, so that no register's clock moves.
 proc swap_path_cells {margin} {
     set swapped 0
     foreach path [find_timing_paths -path_delay max -corner SS -group_path_count 200 \
@@ -882,7 +883,7 @@ proc swap_path_cells {margin} {
                 continue
             }
             set master [[$inst getMaster] getName]
-            if {![regexp {^(.*)_ASAP7_75t_[LR]$} $master -> base]} {
+            if {[regexp {^ICG} $master] || ![regexp {^(.*)_ASAP7_75t_[LR]$} $master -> base]} {
                 continue
             }
             set twin [$::db findMaster ${base}_ASAP7_75t_SL]
