@@ -114,7 +114,7 @@ index 2dabfea..447963e 100644
  Each run is one entry of plusargs, to which ``+period_ns`` is added last.
  The runs are listed below with the clock cycles that each takes. On the
 -RTL all twelve together take about 4 s.
-+RTL all sixteen together take about 15 s.
++RTL all sixteen together take about 30 s.
  
  .. table:: Runs
  
