@@ -1,30 +1,26 @@
 diff --git a/design.json b/design.json
-index 5440c46..31947c0 100644
+index 5440c46..627a157 100644
 --- a/design.json
 +++ b/design.json
-@@ -77,6 +77,10 @@
+@@ -76,7 +76,7 @@
+       "+test=case +case=deskew_edges",
        "+test=case +case=deskew_override",
        "+test=case +case=saturation",
-       "+test=phase_error +case=cfo +settle=6000",
-+      "+test=phase_error +case=settle_qpsk_low +settle=2000",
-+      "+test=phase_error +case=settle_qpsk_high +settle=70000",
-+      "+test=phase_error +case=settle_qam16_low +settle=2000",
-+      "+test=phase_error +case=settle_qam16_high +settle=70000",
+-      "+test=phase_error +case=cfo +settle=6000",
++      "+test=phase_error +case=cfo,settle_qpsk_low,settle_qpsk_high,settle_qam16_low,settle_qam16_high +settle=6000,2000,70000,2000,70000",
        "+test=workload +case=workload",
        "+test=reset_clk +case=qpsk_train_dd",
        "+test=reset_axi +case=qam16_train_dd",
 diff --git a/designs/eq_tile.json b/designs/eq_tile.json
-index abd662c..43ca92a 100644
+index abd662c..2445f63 100644
 --- a/designs/eq_tile.json
 +++ b/designs/eq_tile.json
-@@ -68,6 +68,10 @@
+@@ -67,7 +67,7 @@
+       "+test=case +case=deskew_edges",
        "+test=case +case=deskew_override",
        "+test=case +case=saturation",
-       "+test=phase_error +case=cfo +settle=6000",
-+      "+test=phase_error +case=settle_qpsk_low +settle=2000",
-+      "+test=phase_error +case=settle_qpsk_high +settle=70000",
-+      "+test=phase_error +case=settle_qam16_low +settle=2000",
-+      "+test=phase_error +case=settle_qam16_high +settle=70000",
+-      "+test=phase_error +case=cfo +settle=6000",
++      "+test=phase_error +case=cfo,settle_qpsk_low,settle_qpsk_high,settle_qam16_low,settle_qam16_high +settle=6000,2000,70000,2000,70000",
        "+test=workload +case=workload",
        "+test=reset_clk +case=qpsk_train_dd",
        "+test=reset_axi +case=qam16_train_dd",
@@ -106,15 +102,27 @@ index 265f807..3e0cd60 100644
  # Plain run
  # ----------------------------------------------------------------
 diff --git a/tb/README.rst b/tb/README.rst
-index 2dabfea..447963e 100644
+index 2dabfea..12be076 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -104,35 +104,43 @@ The bench takes the plusargs below.
+@@ -96,43 +96,49 @@ The bench takes the plusargs below.
+    Plusarg          Default          Use
+    ===============  ===============  ==============================================
+    ``+test``        ``case``         run, from the table of runs
+-   ``+case``        none             name of the case folder
++   ``+case``        none             name of the case folder, or for
++                                     ``test=phase_error`` a comma list of them
+    ``+cases``       ``tests/cases``  folder that holds the case folders
+-   ``+settle``      6000             first symbol measured by ``test=phase_error``
++   ``+settle``      6000             first symbol measured by ``test=phase_error``,
++                                     a comma list with one entry per case
+    ``+period_ns``   0.714            ``clk`` period in ns
+    ===============  ===============  ==============================================
  
  Each run is one entry of plusargs, to which ``+period_ns`` is added last.
  The runs are listed below with the clock cycles that each takes. On the
 -RTL all twelve together take about 4 s.
-+RTL all sixteen together take about 30 s.
++RTL all twelve together take about 32 s.
  
  .. table:: Runs
  
@@ -143,43 +151,58 @@ index 2dabfea..447963e 100644
 -                                                           section 4.3
 -   ``+test=regs``                                7,300     register map, section 4.4
 -   ============================================  ========  ===================================================
-+   ==============================================  ========  ===================================================
-+   Plusargs                                        Cycles    Checks
-+   ==============================================  ========  ===================================================
-+   ``+test=case +case=qpsk_train_dd``              4,240     QPSK, training then decision-directed, frequency
-+                                                             offset and phase noise, bit-exact
-+   ``+test=case +case=qam16_train_dd``             5,240     the same in 16QAM
-+   ``+test=case +case=ring_exchange``              3,740     ring of copies, so neighbour words cross both
-+                                                             macro edges, bit-exact
-+   ``+test=case +case=deskew_edges``               1,950     markers 0, 1, 62, 63 and 64 cycles ahead of
-+                                                             ``smp_sync`` and 1 after it, every carrier
-+                                                             early once and late once, bit-exact
-+   ``+test=case +case=deskew_override``            1,890     override delays of 0 and 63, every carrier
-+                                                             early and late under the override, bit-exact
-+   ``+test=case +case=saturation``                 2,040     taps, phase and frequency at their limits,
-+                                                             ``SAT_COUNT``
-+   ``+test=phase_error +case=cfo +settle=6000``    13,240    own constant frequency offset per carrier,
-+                                                             bit-exact, and the mean settled phase error of
-+                                                             every tile, section 4.5
-+   ``+test=phase_error +case=settle_qpsk_low``     21,440    the same at the lowest ``mu_freq`` at which the
-+   ``+settle=2000``                                          loop settles, QPSK, section 4.5
-+   ``+test=phase_error +case=settle_qpsk_high``    89,440    the same at ``mu_freq`` 15, QPSK
-+   ``+settle=70000``
-+   ``+test=phase_error +case=settle_qam16_low``    21,440    the same at the lowest ``mu_freq`` at which the
-+   ``+settle=2000``                                          loop settles, 16QAM
-+   ``+test=phase_error +case=settle_qam16_high``   89,440    the same at ``mu_freq`` 15, 16QAM
-+   ``+settle=70000``
-+   ``+test=workload +case=workload``               6,240     sustained traffic, bit-exact, throughput figure
-+   ``+test=reset_clk +case=qpsk_train_dd``         9,230     ``rst_n`` alone, section 4.1
-+   ``+test=reset_axi +case=qam16_train_dd``        6,590     ``s_axi_aresetn`` alone, section 4.2
-+   ``+test=snapshot +case=qam16_train_dd``         31,630    phase capture, snapshots and warm restarts,
-+                                                             section 4.3
-+   ``+test=regs``                                  7,300     register map, section 4.4
-+   ==============================================  ========  ===================================================
++   ====================================================  ========  ===================================================
++   Plusargs                                              Cycles    Checks
++   ====================================================  ========  ===================================================
++   ``+test=case +case=qpsk_train_dd``                    4,240     QPSK, training then decision-directed, frequency
++                                                                   offset and phase noise, bit-exact
++   ``+test=case +case=qam16_train_dd``                   5,240     the same in 16QAM
++   ``+test=case +case=ring_exchange``                    3,740     ring of copies, so neighbour words cross both
++                                                                   macro edges, bit-exact
++   ``+test=case +case=deskew_edges``                     1,950     markers 0, 1, 62, 63 and 64 cycles ahead of
++                                                                   ``smp_sync`` and 1 after it, every carrier
++                                                                   early once and late once, bit-exact
++   ``+test=case +case=deskew_override``                  1,890     override delays of 0 and 63, every carrier
++                                                                   early and late under the override, bit-exact
++   ``+test=case +case=saturation``                       2,040     taps, phase and frequency at their limits,
++                                                                   ``SAT_COUNT``
++   ``+test=phase_error +case=<list> +settle=<list>``     234,954   cases ``cfo``, ``settle_qpsk_low``,
++                                                                   ``settle_qpsk_high``, ``settle_qam16_low`` and
++                                                                   ``settle_qam16_high`` in turn, first symbols
++                                                                   6000, 2000, 70000, 2000 and 70000: own constant
++                                                                   frequency offset per carrier, bit-exact, and
++                                                                   the mean settled phase error of every tile,
++                                                                   section 4.5
++   ``+test=workload +case=workload``                     6,240     sustained traffic, bit-exact, throughput figure
++   ``+test=reset_clk +case=qpsk_train_dd``               9,230     ``rst_n`` alone, section 4.1
++   ``+test=reset_axi +case=qam16_train_dd``              6,590     ``s_axi_aresetn`` alone, section 4.2
++   ``+test=snapshot +case=qam16_train_dd``               31,630    phase capture, snapshots and warm restarts,
++                                                                   section 4.3
++   ``+test=regs``                                        7,300     register map, section 4.4
++   ====================================================  ========  ===================================================
  
  A run passes when its last line is ``BENCH PASS``. Each failed check prints
  a line starting with ``ERROR`` that gives the case, the cycle, the tile and
-@@ -332,8 +340,14 @@ and the number of symbols measured::
+@@ -315,9 +321,10 @@ change that.
+ 4.5 Settled Phase Error
+ -----------------------
+ 
+-This run plays a case exactly as ``test=case`` does, with every check of
+-section 2. In addition it measures the phase error of every tile from
+-``sym_soft``, from symbol ``+settle`` to the last expected symbol, where the
++This run plays each case of its list in turn exactly as ``test=case``
++does, from a reset of both domains, with every check of section 2. In
++addition it measures the phase error of every tile from ``sym_soft``, from
++the case's entry of ``+settle`` to the last expected symbol, where the
+ marked symbol is symbol 0. The error is the angle from the tile's own
+ decision ``d`` to its soft output ``s``, in phase steps of 1/4096 turn::
+ 
+@@ -328,12 +335,19 @@ Specification, section 3.4, taken from ``s`` itself. After the case one
+ line per tile gives the mean and the standard deviation (spread) of ``e``
+ and the number of symbols measured::
+ 
+-   PHASE tile <t> mean <m> spread <s> symbols <n>
++   PHASE <case> tile <t> mean <m> spread <s> symbols <n>
  
  A tile fails when its mean lies more than 1.0 step from zero, or when
  fewer than 1,000 symbols were measured. The spread is printed and not
@@ -192,7 +215,8 @@ index 2dabfea..447963e 100644
 +Case ``cfo`` runs at ``mu_freq`` 8. The four ``settle_*`` cases run each
 +format at the lowest ``mu_freq`` at which the loop settles and at the
 +highest of the field, 15, and measure from more than four time constants
-+of the loop's slow pole after training (``tests/cases``, section 2).
++of the loop's slow pole after training (``tests/cases``, section 2). The
++five cases share one run, since sign-off allows twelve runs.
  
  The bar follows from the phase loop (Sneezeweed-EQ Equalizer
  Specification, section 3.5). When the frequency integrator carries a
@@ -208,7 +232,7 @@ index 2dabfea..447963e 100644
  5. Choices Where the Specification Is Silent
  ============================================
 diff --git a/tb/eq_top_tb.sv b/tb/eq_top_tb.sv
-index a23a8fb..f884ab2 100644
+index a23a8fb..38b2158 100644
 --- a/tb/eq_top_tb.sv
 +++ b/tb/eq_top_tb.sv
 @@ -14,8 +14,8 @@ module eq_top_tb;
@@ -222,6 +246,105 @@ index a23a8fb..f884ab2 100644
    localparam int LEAD_IN         = 80;
    localparam int RESET_GRACE     = 16;
    localparam int RESET_LENGTH    = 48;
+@@ -296,6 +296,8 @@ module eq_top_tb;
+   task automatic load_case();
+     string folder;
+     bit    found;
++    int    errors_before;
++    errors_before = errors;
+     folder = {cases_folder, "/", case_name};
+     for (int i = 0; i < 15; i++) config_values[i] = '1;
+     for (int i = 0; i < 9; i++) status_values[i] = '1;
+@@ -345,7 +347,7 @@ module eq_top_tb;
+     for (int k = 0; k < MAX_SYMBOLS; k++) begin
+       mark_expected[k] = (first_sync_line + k < stim_cycles) ? stim_lines[first_sync_line + k][456] : 1'b0;
+     end
+-    if (errors != 0) finish_run();
++    if (errors != errors_before) finish_run();
+     $display("case %s: %0d cycles, %0d symbols, ADAPT 0x%04h, TRAIN_LEN %0d, ring %0d",
+              case_name, stim_cycles, expect_symbols, config_values[0], train_len, ring_mode);
+   endtask
+@@ -524,8 +526,9 @@ module eq_top_tb;
+   // Settled phase error
+   // ----------------------------------------------------------------
+ 
+-  bit  phase_watch;
+-  int  settle_symbols;
++  bit    phase_watch;
++  int    settle_symbols;
++  string settle_list;
+   real phase_sum    [TILES];
+   real phase_square [TILES];
+   int  phase_count  [TILES];
+@@ -570,7 +573,7 @@ module eq_top_tb;
+         variance = phase_square[t] / phase_count[t] - mean * mean;
+       end
+       if (variance < 0.0) variance = 0.0;
+-      $display("PHASE tile %0d mean %0.2f spread %0.2f symbols %0d", t, mean, $sqrt(variance), phase_count[t]);
++      $display("PHASE %s tile %0d mean %0.2f spread %0.2f symbols %0d", case_name, t, mean, $sqrt(variance), phase_count[t]);
+       if (phase_count[t] < PHASE_MIN_SYMBOLS)
+         fail($sformatf("tile %0d: %0d settled symbols measured, at least %0d needed", t, phase_count[t], PHASE_MIN_SYMBOLS));
+       else if (mean > PHASE_MEAN_LIMIT || mean < -PHASE_MEAN_LIMIT)
+@@ -1107,11 +1110,46 @@ module eq_top_tb;
+   // Run: one case, bit-exact, with its settled phase error
+   // ----------------------------------------------------------------
+ 
++  // The case names and first symbols of one run are comma lists of
++  // equal length, so that several cases share one run
++  function automatic void split_list(input string text, ref string items [$]);
++    int start;
++    items.delete();
++    start = 0;
++    for (int i = 0; i <= text.len(); i++) begin
++      if (i == text.len() || text[i] == ",") begin
++        items.push_back(text.substr(start, i - 1));
++        start = i + 1;
++      end
++    end
++  endfunction
++
+   task automatic test_phase_error();
+-    phase_watch = 1;
+-    test_case();
+-    phase_watch = 0;
+-    judge_phase();
++    string names   [$];
++    string settles [$];
++    split_list(case_name, names);
++    split_list(settle_list, settles);
++    if (settle_list == "") begin
++      settles.delete();
++      foreach (names[i]) settles.push_back($sformatf("%0d", SETTLE_SYMBOLS));
++    end
++    if (names.size() != settles.size()) begin
++      fail($sformatf("%0d cases and %0d first symbols", names.size(), settles.size()));
++      return;
++    end
++    foreach (names[i]) begin
++      case_name      = names[i];
++      settle_symbols = settles[i].atoi();
++      for (int t = 0; t < TILES; t++) begin
++        phase_sum[t]    = 0.0;
++        phase_square[t] = 0.0;
++        phase_count[t]  = 0;
++      end
++      phase_watch = 1;
++      test_case();
++      phase_watch = 0;
++      judge_phase();
++    end
+   endtask
+ 
+   // ----------------------------------------------------------------
+@@ -2017,7 +2055,7 @@ module eq_top_tb;
+     if (!$value$plusargs("test=%s", test_name)) test_name = "case";
+     if (!$value$plusargs("case=%s", case_name)) case_name = "";
+     if (!$value$plusargs("cases=%s", cases_folder)) cases_folder = "tests/cases";
+-    if (!$value$plusargs("settle=%d", settle_symbols)) settle_symbols = SETTLE_SYMBOLS;
++    if (!$value$plusargs("settle=%s", settle_list)) settle_list = "";
+     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.714;
+     $display("test %s case %s clk %0.3f ns", test_name, case_name, period_ns);
+     if (!(test_name inside {"case", "phase_error", "workload", "reset_clk", "reset_axi", "snapshot", "regs"})) begin
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
 index 04d56f8..2819dd4 100644
 --- a/tests/cases/README.rst

@@ -107,10 +107,10 @@ eco-fault: $(BUILD)/eco/fault_eq_tile.json
 	@echo "eco: the phase error test fails on the 1.0 RTL, and only there, as it must"
 
 # The settled phase error at the lowest and highest mu_freq on the 1.1
-# RTL, whose frequency fraction has 6 bits: both runs at mu_freq 15 must
-# fail on the bar, and every other run must pass
-ECO_FAULT_1_1_RUNS = test=phase_error,case=settle_qam16_high,settle=70000 test=phase_error,case=settle_qpsk_high,settle=70000
-
+# RTL, whose frequency fraction has 6 bits: the phase error run must be
+# the only run that fails, and only on the bar of its two cases at
+# mu_freq 15
+ECO_FAULT_1_1_CASES  = settle_qam16_high settle_qpsk_high
 ECO_FAULT_1_1_DESIGN = fault_1_1_eq_tile
 
 eco-fault-1-1: $(BUILD)/eco/$(ECO_FAULT_1_1_DESIGN).json
@@ -118,13 +118,16 @@ eco-fault-1-1: $(BUILD)/eco/$(ECO_FAULT_1_1_DESIGN).json
 	@if signoff run signoff/eq_tile_fault.toml -D fault=$(ECO_FAULT_1_1_DESIGN) -j $(THREADS) --only bench \
 	        --out $(BUILD)/signoff_runs/eco_fault_1_1 > $(BUILD)/eco/fault_1_1.log 2>&1; then \
 	    echo "eco: the settled phase error runs pass on the 1.1 RTL, so they show no fault"; exit 1; fi
-	@failed="$$(grep -o 'fail run/[^:]*' $(BUILD)/eco/fault_1_1.log | sed 's|fail run/||; s|,cases=[^,]*||' | sort | tr '\n' ' ')"; \
-	    if [ "$$failed" != "$(ECO_FAULT_1_1_RUNS) " ]; then \
+	@failed="$$(grep -o 'fail run/[^:]*' $(BUILD)/eco/fault_1_1.log | sed 's|fail run/||')"; \
+	    if [ "$$(echo "$$failed" | grep -c .)" -ne 1 ] || [ "$${failed%%,*}" != "test=phase_error" ]; then \
 	        echo "eco: on the 1.1 RTL the runs that failed were: $$failed"; exit 1; fi
-	@for run in settle_qam16_high settle_qpsk_high; do \
-	    grep -q "mean settled phase error" $(BUILD)/signoff_runs/eco_fault_1_1/bench/*$$run*.log || \
-	    { echo "eco: $$run failed otherwise than on the settled phase error"; exit 1; }; done
-	@echo "eco: both runs at mu_freq 15 fail on the 1.1 RTL, and only these, as they must"
+	@log="$$(ls $(BUILD)/signoff_runs/eco_fault_1_1/bench/run.test=phase_error,*.log)"; \
+	    cases="$$(grep '^ERROR' $$log | awk '{print $$2}' | sort -u | tr '\n' ' ')"; \
+	    if [ "$$cases" != "$(ECO_FAULT_1_1_CASES) " ]; then \
+	        echo "eco: on the 1.1 RTL the phase error run failed on the cases: $$cases"; exit 1; fi; \
+	    if grep '^ERROR' $$log | grep -vq 'mean settled phase error'; then \
+	        echo "eco: the 1.1 run failed otherwise than on the settled phase error"; grep '^ERROR' $$log | head -5; exit 1; fi
+	@echo "eco: both cases at mu_freq 15 fail on the 1.1 RTL, and nothing else, as they must"
 
 # The check must fail on the mended RTL, whose runs all pass
 eco-fault-1-1-bad: $(BUILD)/eco/eq_tile.json
