@@ -141,8 +141,9 @@ It is kept in the same form.
 4. Changes after Release 1.0
 ============================
 
-One change after RTL freeze reached the design, as an ECO on the routed
-tile of release 1.0. It is kept in the same form.
+Two changes after RTL freeze reached the design, each as an ECO on the
+routed tile of release 1.0, and one reached the macro's sign-off
+configuration. They are kept in the same form.
 
 .. list-table:: Findings after release 1.0
    :header-rows: 1
@@ -160,3 +161,15 @@ tile of release 1.0. It is kept in the same form.
      - Release 1.1 keeps both fractions in accumulators of their own, a phase fraction of ``f`` and a frequency fraction of the step, and adds their carries one symbol later in place of 1.0's rounding bits (specification, section 3.5). The long sums keep their length, so the phase loop keeps its 6 cycles and its timing.
      - Model test and bench run ``phase_error`` with the bar of section 3.10 (mean within one phase step on every tile), which fail on release 1.0 (``make eco-fault``) and pass on 1.1. Equivalence of the edited tile with a synthesis of the 1.1 RTL.
      - run: every tile's mean within 0.07 steps on 1.1 (``phase-error-2``)
+   * - E-2
+     - Under a constant carrier frequency offset at ``mu_freq`` 15, release 1.1 settles -42.8 to +25.5 phase steps off in QPSK and -20.8 to +18.9 in 16QAM (bench runs ``phase_error`` on cases ``settle_qpsk_high`` and ``settle_qam16_high``). Its 6-bit frequency fraction rounds the step half up at 1/4096 step, which is exact only up to ``mu_freq`` 10 (16QAM) or 11 (QPSK), and case ``cfo`` judged ``mu_freq`` 8 alone.
+     - high
+     - Release 1.2 widens the frequency fraction to 11 bits, which holds ``pd / 2**mu_freq`` exactly at every ``mu_freq`` of the field, so the rounding bit goes (specification, section 3.5). The loop keeps its 6 cycles.
+     - Model test and bench runs ``phase_error`` at the lowest ``mu_freq`` at which the loop settles and at 15, in both formats, which fail on release 1.1 (``make eco-fault-1-1``) and pass on 1.2. Equivalence of the edited tile with a synthesis of the 1.2 RTL.
+     - run: every tile's mean within 0.47 steps in all five cases on 1.2 (``phase-error-3``)
+   * - E-3
+     - The macro's sign-off counted each tile at 10.09 mW, the power of run ``tile-7``, in both releases, while the tile drew 10.14 mW in 1.0 and 10.36 mW in 1.1, so the macro's power and drop read about 4 mW low.
+     - low
+     - The macro's configurations no longer set the tile's power, so sign-off takes it from the tile run that each names as its report.
+     - Macro sign-off's power and drop checks of release 1.2.
+     - run: 277.5 mW, drop 1.08% on VDD and 1.06% on VSS against 2.0%, each tile at the 10.39 mW of its own run (``top-sign-eco-2``)

@@ -332,20 +332,21 @@ net's straps, and the drop figures below then no longer apply. The
 analysis feeds each bump at three points 6 um apart along its M9 strap.
 
 The powers used in the drop analysis are given below. They are the
-testbench workload's power at TT.
+testbench workload's power at TT, each tile counted at the power of its
+own whole sign-off run.
 
 .. table:: Power
 
-   ==========================================  =========  ============
+   ==========================================  =========  ===============
    Item                                        Power      Run
-   ==========================================  =========  ============
-   ``eq_tile``                                 10.14 mW   tile-sign-13
-   ``eq_top`` with its tiles (estimate)        272.7 mW   top-sign-19
-   ==========================================  =========  ============
+   ==========================================  =========  ===============
+   ``eq_tile``                                 10.39 mW   tile-sign-eco-2
+   ``eq_top`` with its tiles (estimate)        277.5 mW   top-sign-eco-2
+   ==========================================  =========  ===============
 
 Each memory counts at its typical Liberty view's power plus the
 specification's estimate of 2.0 mW for a 64x64 and 2.5 mW for a 256x64
-memory. Four copies draw 1,091 mW (estimate).
+memory. Four copies draw 1,110 mW (estimate).
 
 The drop limit of 2.5% per rail is shared as 0.5% inside the tile and 2.0%
 in the top, because the drops add. The drop of each level and their sum
@@ -353,16 +354,16 @@ are given below. The tile's figures are 0.081% on VDD and 0.079% on VSS.
 
 .. table:: Static drop, % of the supply
 
-   ==================================  =========  =========  ========  ============
+   ==================================  =========  =========  ========  ===============
    Level                               VDD        VSS        Limit     Run
-   ==================================  =========  =========  ========  ============
-   Tile                                0.08       0.08       0.5       tile-sign-13
-   Top, tiles counted (estimate)       1.08       1.05       2.0       top-sign-19
-   Together (estimate)                 1.16       1.13       2.5
-   ==================================  =========  =========  ========  ============
+   ==================================  =========  =========  ========  ===============
+   Tile                                0.08       0.08       0.5       tile-sign-eco-2
+   Top, tiles counted (estimate)       1.08       1.06       2.0       top-sign-eco-2
+   Together (estimate)                 1.16       1.14       2.5
+   ==================================  =========  =========  ========  ===============
 
-The top's worst points lie at the deskew memories, 7.5 mV on VDD in
-column 2 and 7.35 mV on VSS in column 1 (top-sign-19).
+The top's worst points are 7.53 mV on VDD at the deskew memory of
+column 2 and 7.42 mV on VSS in ``u_tile_x1`` (top-sign-eco-2).
 
 8. Hand-off Views
 =================
@@ -463,6 +464,19 @@ The balancing figure at the ``clk`` reference register is 434.0 ps at
 SS, 329.1 ps at TT and 274.9 ps at FF, as in release 1.0: the reference
 register is one of the macro's own, whose clock path the ECO did not
 touch.
+
+8.2 Release 1.2
+---------------
+
+Release 1.2 edits the routed 1.0 tile again, with the 11-bit frequency
+fraction, and leaves the macro's own layout as it was. A chip that
+placed release 1.0 or 1.1 takes release 1.2 with the same floorplan,
+pins, supply straps and constraints. The hand-off views of release 1.2
+have not been written to completion yet, and ``make handoff-diff`` has
+not been run on them. The timing views that sign-off read agree with
+routed timing within 3.22 ps (tile, SS), 3.60 ps (tile, TT) and
+2.36 ps (macro, SS) on every port arc at SS, TT and FF (model comparison
+of ``signoff-clean-7``).
 
 9. Known Limitations
 ====================

@@ -79,3 +79,19 @@ top-drc-seed-1,2026-12-22,eq_top,drc only,-,-,-,-,0,-,fe07c01,"signoff run --onl
 top-drc-seed-2,2026-12-22,eq_top,drc only,-,-,-,-,0,-,fe07c01,"signoff run --only drc --seed 2 -j 3 on the build of signoff-clean-6: drc PASS, 0 judged markers in 209 of 1045 windows (SIGNOFF PARTIAL, as --only gives)"
 handoff-4,2026-12-22,eq_top,hand-off views,-,-,-,-,-,-,fe07c01,"make handoff of release 1.1 on the build of signoff-clean-6 after the release runs, clean tree: 18 files and manifest (kept as runs/release_1_1_manifest.txt); lef abstract and pin match PASS, gds cells FAIL (memories empty in the kit); make handoff-diff PASS against release 1.0, bad manifest rejected; balancing 434.0 / 329.1 / 274.9 ps; make handoff-check-sdc with BUILD=build/eco/view (at 9ee5026, no input changed): sdc match PASS at 0.0 ps in func and shift at SS and FF, bad SDC rejected"
 handoff-5,2026-12-22,eq_top,hand-off views,-,-,-,-,-,-,fe07c01,"make handoff-1.0 on the build of signoff-clean-6 after handoff-4, clean tree: matches runs/release_1_manifest.txt in 15 of 18 files; GDS differs by its write date (equal size), func_TT and shift_TT SDCs at equal size; the six 1.1 SDCs differ from these only in the header path and, at SS and FF, the order of two equal derate lines"
+eco-7,2026-12-23,eq_tile,phase loop ECO,-,-,-,-,-,-,-,"1.1 stage on the 11-bit frequency fraction: 45 registers rebuilt, 44 new flops; the search for a clock leaf reached the dont_touch net clock_exchange_left and the database refused the connection"
+eco-8,2026-12-23,eq_tile,phase loop ECO,-1.8,-1.8,5.8,-,0,-,-,"dont_touch clock leaves skipped; final setup -1.8 ps at SS on a 1.0 path from tap_addr[0] to u_tap_bank.tap_rdata[14], slowed by the rerouted wires of net958 (data path +7.4 ps)"
+eco-9,2026-12-23,eq_tile,phase loop ECO,-0.4,-0.4,5.7,-,0,-,-,"SLVT twin for every cell of the setup paths short of 8 ps at SS, flops included: the same path at -0.4 ps, its fixed port buffer input958 left at LVT"
+eco-10,2026-12-23,eq_tile,phase loop ECO,-,-,-,-,-,-,-,"the same pass with the fixed port buffers included: the database refused a master change of the dont_touch instance input958"
+eco-11,2026-12-23,eq_tile,phase loop ECO,5.7,0.0,5.7,-,0,2627.9,a8caee0,"dont_touch lifted around each change: setup +5.7 ps at SS; the clock gate of tap group 3 took SLVT, so its registers' clock moved 12.5 ps earlier (tile register clock range 133.3 to 165.1 ps at SS, flat skew 74.5 ps)"
+eco-12,2026-12-23,eq_tile,phase loop ECO,5.7,0.0,5.8,-,0,2627.9,9f7be72,"clock gates keep their Vt: setup +5.7 ps at SS, hold +5.8 ps at FF (flow report); register clock range 148.4 to 165.0 ps at SS; 338 logic cells added, 4 removed, 41 routed cells to another Vt, 0 moved or resized; equivalence and layout difference pass"
+loop-probe-1,2026-12-23,eq_tile,model runs,-,-,-,-,-,-,-,"the 1.2 model on the settle line (QPSK and 16QAM, offset 0.77, 30 dB, seed 3): at mu_freq 0 and 1 every mu_phase from 0 to 15 leaves the loop unlocked (spread 256 to 296 steps in QPSK, 183 to 185 in 16QAM); at mu_freq 2 16QAM locks on some tiles only; QPSK settles from mu_freq 2 and 16QAM from 3 at mu_phase 4 or 5"
+loop-probe-2,2026-12-23,eq_tile,model runs,-,-,-,-,-,-,-,"the 1.2 model at mu_freq 15 with one carrier at offset 0 (30 dB, six draws): in 16QAM the tiles of that carrier settled -1.38 steps off at mu_phase 7 and -1.24 at mu_phase 8 in one draw of six (seed 5), over 18000 symbols; carriers with an offset of 0.01 or more stayed within 0.6 step; QPSK within 0.6 step in all draws"
+signoff-clean-7,2026-12-23,both,make signoff from a clean clone,13.2,0.0,6.8,-,0,2627.9,6e60f8f,"fresh clone, empty HOME and build, both record options, 8 jobs: exit 2 after 3 h 43 min, on make eco-abstract alone (a new M5 region of the tile abstract 0.024 um from macro net net2221 over u_tile_x1, and SLVTN/SLVTP regions not judged); faults on 1.0 and 1.1, ECO equivalence and layout difference PASS; SIGNOFF PASS at both levels; flat timing, model comparison (worst 3.60 ps), reference, reset, SLVT 17.62% all levels, pins, scan pass"
+tile-sign-eco-2,2026-12-23,eq_tile,whole sign-off,13.2,0.0,6.8,0,0,2627.9,6e60f8f,"in signoff-clean-7: SIGNOFF PASS, 28 checks with the lock and frozen; drop 0.081% VDD 0.079% VSS; 10.39 mW; drc 0 judged in 36 of 49 windows; mutants 93.3% and 95.0% (survivors theta[8] live read, back rotation sum bit 7, remaining bit 11); rtl 481 of 8090 points on random cycles, equiv proved; recorded"
+top-sign-eco-2,2026-12-23,eq_top,whole sign-off,14.0,0.0,7.8,-,0,5269.8,6e60f8f,"in signoff-clean-7: SIGNOFF PASS, 29 checks with the lock; power 277.53 mW with each tile at its own run's 10.39 mW; drop 1.08% VDD 1.06% VSS; drc 0 judged markers in 209 of 1045 windows; routing 0 (check 10314 s); skew 38.4 ps; mutants 96.7% and 85.0%; recorded"
+phase-error-3,2026-12-23,eq_tile,bench,-,-,-,-,-,-,6e60f8f,"bench run phase_error of tile-sign-eco-2 (cases cfo and the four settle cases), every tile mean: cfo -0.03..+0.07, settle_qpsk_low -0.01..+0.01, settle_qpsk_high -0.24..+0.35, settle_qam16_low -0.47..+0.30, settle_qam16_high -0.35..+0.19 steps; the 1.1 RTL figures (-42.80..+25.45 and -20.80..+18.90 at mu_freq 15) come from the earlier, interrupted run of the same commit, since eco-fault-1-1-bad overwrites the logs of eco-fault-1-1"
+tile-release-eco-2,2026-12-23,eq_tile,release sign-off,13.2,0.0,6.8,0,0,2627.9,6e60f8f,"signoff run --release -j 4 on the build of signoff-clean-7: SIGNOFF PASS, 29 checks, record 18 of 18 equal"
+top-drc-seed-3,2026-12-23,eq_top,drc only,-,-,-,-,0,-,6e60f8f,"signoff run --only drc --seed 1 -j 3 on the build of signoff-clean-7: drc PASS, 0 judged markers in 209 of 1045 windows (SIGNOFF PARTIAL, as --only gives)"
+top-drc-seed-4,2026-12-23,eq_top,drc only,-,-,-,-,0,-,6e60f8f,"signoff run --only drc --seed 2 -j 3 on the build of signoff-clean-7: drc PASS, 0 judged markers in 209 of 1045 windows (SIGNOFF PARTIAL, as --only gives)"
+ci-check-1,2026-12-23,both,test command,-,-,-,-,-,-,6e60f8f,".ci/run in a fresh clone with an empty HOME: exit 0 after 55 min"
