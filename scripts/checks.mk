@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------
 
 include tools/check_sim.mk
+include tools/check_equiv.mk
 
 CHECK_BUILD   ?= $(BUILD)/checks
 CHECK_CASES    = tests/cases/checks
@@ -13,7 +14,8 @@ CHECK_TIMEOUT ?= 1800
 .PHONY: check-reset check-reset-tile-rtl check-reset-top-rtl check-reset-tile-netlist \
         check-reset-top-netlist check-vt check-vt-tile check-vt-top check-pins \
         check-pins-tile check-pins-top check-scan check-scan-tile check-scan-top \
-        check-reset-bad check-vt-bad check-pins-bad check-scan-bad
+        check-reset-bad check-vt-bad check-pins-bad check-scan-bad \
+        check-mutant-back-rotate check-mutant-back-rotate-bad
 
 # ================================================================
 # Shared
@@ -235,3 +237,33 @@ check-scan-bad:
 	@sed 's/\.SI(q1_buf)/.SI(tie_low)/' $(SCAN_CASE) > $(SCAN_BUILD)/demo_cut.v
 	@$(call scan_check,demo_cut,$(SCAN_BUILD)/demo_cut.v,scan_demo,$(SCAN_DEMO)); \
 	    $(call must_fail,$(SCAN_BUILD)/demo_cut.log $(SCAN_BUILD)/demo_cut_sim.log,scan shift,chain 0 stops after 2 flops)
+
+# ================================================================
+# Back rotation mutant
+# ================================================================
+
+# The sum of q_i is rounded as (x + 256) >>> 9, and 256 has no bits
+# below bit 8, so bit 7 of x never reaches shifted_i. Holding bit 8
+# moves the rounding, which the bad input shows.
+MUTANT_BUILD    = $(CHECK_BUILD)/mutant
+MUTANT_PACKAGE  = rtl/eq_pkg.sv
+MUTANT_SOURCE   = rtl/tile_back_rotate.sv
+
+# $(call mutant_check,BIT)
+mutant_check = rm -f $(MUTANT_BUILD)/bit_$(1)*.log; \
+               python3 scripts/mutate_back_rotate.py $(MUTANT_SOURCE) --bit $(1) \
+                   -o $(MUTANT_BUILD)/bit_$(1).sv > $(MUTANT_BUILD)/bit_$(1)_mutate.log 2>&1 \
+               && timeout $(CHECK_TIMEOUT) $(call check_equiv_mutant,tile_back_rotate,$(MUTANT_PACKAGE) $(MUTANT_SOURCE),\
+                      $(MUTANT_PACKAGE) $(MUTANT_BUILD)/bit_$(1).sv,$(MUTANT_BUILD)/bit_$(1),$(MUTANT_BUILD)/bit_$(1)_equiv.log)
+
+check-mutant-back-rotate:
+	@mkdir -p $(MUTANT_BUILD)
+	@echo "mutant equivalence: tile_back_rotate, bit 7 of the q_i difference held at 1"
+	@$(call mutant_check,7); \
+	    $(call verdict,$(MUTANT_BUILD)/bit_7_mutate.log $(MUTANT_BUILD)/bit_7_equiv.log,mutant equivalence)
+
+check-mutant-back-rotate-bad:
+	@mkdir -p $(MUTANT_BUILD)
+	@echo "mutant equivalence: tile_back_rotate, bit 8 of the q_i difference held at 1"
+	@$(call mutant_check,8); \
+	    $(call must_fail,$(MUTANT_BUILD)/bit_8_mutate.log $(MUTANT_BUILD)/bit_8_equiv.log,mutant equivalence,not equivalent)
