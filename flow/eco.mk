@@ -179,13 +179,18 @@ ECO_TWINS = DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3
 # The edited tile stands where the mended tile stands in the 1.0 flow,
 # so that the 1.0 final step and views read it unchanged
 $(ECO_TILE)/stamps/6_1_eco: $(TILE_BUILD)/6_final.odb $(ECO_TILE)/phase_eco_edits.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(TILE_BUILD)/6_final.def flow/eq_tile/band_nets.py flow/eq_tile/phase_eco.tcl $(TILE_SETUP) $(TILE_FUNC_SDC),$(TILE_WORDS))
+	$(call stamp,$(filter-out FORCE,$^) $(TILE_BUILD)/6_final.def flow/eq_tile/band_nets.py flow/eq_tile/band_keepout.py flow/eq_tile/phase_eco.tcl $(TILE_SETUP) $(TILE_FUNC_SDC),$(TILE_WORDS))
 
 $(ECO_TILE)/6_1_eco.odb: $(ECO_TILE)/stamps/6_1_eco
 	@python3 flow/eq_tile/band_nets.py $(TILE_BUILD)/6_final.def $(TILE_ABSTRACT_BAND) $(ECO_TILE)/band_nets.txt
+	@klayout -zz -r flow/eq_tile/band_keepout.py -rd def_file=$(TILE_BUILD)/6_final.def \
+	    -rd tech_file=$(KLAYOUT_TECH) -rd lef_files="$(TECH_LEF) $(CELL_LEFS)" -rd band=$(TILE_ABSTRACT_BAND) \
+	    -rd layer=M5 -rd output=$(ECO_TILE)/band_keepout.txt > $(ECO_TILE)/logs/band_keepout.log 2>&1 \
+	    || { tail -20 $(ECO_TILE)/logs/band_keepout.log; exit 1; }
+	@grep "^band_keepout:" $(ECO_TILE)/logs/band_keepout.log
 	$(call eco_tile_run,flow/eq_tile/phase_eco.tcl,phase_eco,\
 	    ECO_BASE_DB=$(TILE_BUILD)/6_final.odb ECO_EDITS=$(ECO_TILE)/phase_eco_edits.tcl \
-	    ECO_BAND_NETS=$(ECO_TILE)/band_nets.txt)
+	    ECO_BAND_NETS=$(ECO_TILE)/band_nets.txt ECO_BAND_KEEPOUT=$(ECO_TILE)/band_keepout.txt)
 
 # ================================================================
 # Finished tile, reports and views, by the 1.0 scripts

@@ -46,6 +46,26 @@ set abstract_band 2.0
 read_sdc_on_wires $func_sdc routed
 report_corner_timing phase_eco_before $repair_corners
 
+# The router may move wires of the routed tile to make way for new
+# ones, and a moved wire on a short path of the routed tile cost one
+# clock gate's enable 7 ps in a trial. Nets of the setup paths within
+# this margin at SS keep their wires.
+set critical_margin 20
+set critical_nets [dict create]
+foreach path [find_timing_paths -path_delay max -corner SS -group_path_count 5000 \
+                  -endpoint_path_count 1 -slack_max $critical_margin] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        foreach net [get_nets -quiet -of_objects $pin] {
+            set db_net [[ord::get_db_block] findNet [get_full_name $net]]
+            if {$db_net ne "NULL" && [$db_net getSigType] ni {POWER GROUND CLOCK}} {
+                dict set critical_nets [$db_net getName] 1
+            }
+        }
+    }
+}
+puts "phase_eco: [dict size $critical_nets] nets on setup paths within $critical_margin ps at SS"
+
 # ================================================================
 # Cell edits
 # ================================================================
@@ -227,7 +247,10 @@ foreach {xl yl xh yh} [list \
 }
 
 proc wire_in_band {wire} {
-    set box [$wire getBBox]
+    return [box_in_band [$wire getBBox]]
+}
+
+proc box_in_band {box} {
     set die $::die
     return [expr {[$box xMin] < [$die xMin] + $::band || [$box yMin] < [$die yMin] + $::band
                   || [$box xMax] > [$die xMax] - $::band || [$box yMax] > [$die yMax] - $::band}]
@@ -763,6 +786,30 @@ foreach net [$block getNets] {
     }
 }
 puts "phase_eco: [llength $fixed_nets] nets with wires in the band fixed for the router"
+set critical_fixed 0
+dict for {name unused} $critical_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL" && ![net_in_band $net]} {
+        $net setWireType FIXED
+        lappend fixed_nets $net
+        incr critical_fixed
+    }
+}
+puts "phase_eco: $critical_fixed nets of short setup paths fixed for the router"
+
+# The macro routes over the band on the top signal layer's free tracks,
+# beside the tile's own wires there, so those tracks are blocked for the
+# new wires. New wires into cells of the band stay below that layer.
+set band_top_layer [[$db getTech] findLayer [lindex [split $signal_layers -] end]]
+set band_obstructions {}
+set channel [open $::env(ECO_BAND_KEEPOUT)]
+while {[gets $channel line] >= 0} {
+    if {[llength $line] == 4} {
+        lappend band_obstructions [odb::dbObstruction_create $block $band_top_layer {*}$line]
+    }
+}
+close $channel
+puts "phase_eco: [llength $band_obstructions] blockages on free [$band_top_layer getName] tracks in the band"
 
 global_route -end_incremental
 detailed_route -output_drc [report_file phase_eco_drc.rpt] -or_seed $router_seed -verbose 1
@@ -836,6 +883,9 @@ foreach net $fixed_nets {
 foreach blockage $band_blockages {
     odb::dbBlockage_destroy $blockage
 }
+foreach obstruction $band_obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
 
 filler_placement $filler_cells
 global_connect
@@ -860,6 +910,15 @@ foreach net [$block getNets] {
         lappend held_nets $net
     }
 }
+# Cells in the band keep their Vt: the abstract keeps the band's
+# implant shapes as drawn
+set band_cells {}
+foreach inst [$block getInsts] {
+    if {[box_in_band [$inst getBBox]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend band_cells $inst
+    }
+}
 repair_timing -setup -sequence vt_swap -setup_margin $eco_swap_margin
 keep_original_sizes
 
@@ -879,7 +938,8 @@ proc swap_path_cells {margin} {
                 continue
             }
             set inst [$::block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-            if {$inst eq "NULL" || ([$inst isDoNotTouch] && ![regexp {^(input|output)[0-9]+$} [$inst getName]])} {
+            if {$inst eq "NULL" || ([$inst isDoNotTouch] && ![regexp {^(input|output)[0-9]+$} [$inst getName]])
+                || [box_in_band [$inst getBBox]]} {
                 continue
             }
             set master [[$inst getMaster] getName]
@@ -908,6 +968,9 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 foreach net $held_nets {
     $net setDoNotTouch 0
+}
+foreach inst $band_cells {
+    $inst setDoNotTouch 0
 }
 set swapped 0
 foreach inst [$block getInsts] {
