@@ -64,10 +64,17 @@ index 76ca678..4fe2ebf 100644
      # outputs follow the deskewed samples.
      frozen_qpsk = eq_model.adapt_value(0, 0, 3, 15, 15)
 diff --git a/model/test_model.py b/model/test_model.py
-index 265f807..3e0cd60 100644
+index 265f807..9ae68aa 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -391,7 +391,7 @@ def test_case_limits():
+@@ -386,12 +386,13 @@ def test_cases_match_model():
+ 
+ 
+ def test_case_limits():
++    # The four settle cases of 88,200 cycles hold about 49 MB of the total
+     total = sum(path.stat().st_size for path in gen_cases.CASES_DIR.rglob("*") if path.is_file())
+-    assert total < 8 * 2 ** 20
++    assert total < 64 * 2 ** 20
      for folder in gen_cases.CASES_DIR.iterdir():
          if (folder / "config.hex").exists():
              settings, stim, symbols = gen_cases.load_case(folder)
@@ -76,7 +83,7 @@ index 265f807..3e0cd60 100644
              assert len(gen_cases.read_lines(folder / "expect.hex")) == 16 * symbols
  
  
-@@ -432,6 +432,24 @@ def test_settled_phase_error():
+@@ -432,6 +433,24 @@ def test_settled_phase_error():
      assert not beyond, f"mean phase error beyond {PHASE_MEAN_LIMIT} step on tiles {beyond}"
  
  
