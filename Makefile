@@ -79,6 +79,7 @@ ci: eco-function eco-fault eco-fault-1-1 eco-fault-1-1-bad tile-ci tile tile-che
     eco-tile-results eco-tile-equiv eco-diff eco-diff-bad \
     check-reset check-vt check-pins check-scan \
     check-reset-bad check-vt-bad check-pins-bad check-scan-bad check-models-bad \
+    check-mutant-back-rotate check-mutant-back-rotate-bad \
     check-reference-tile check-reference-bad check-abstract-supply-bad
 
 clean:

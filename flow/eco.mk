@@ -452,7 +452,7 @@ handoff: eco-handoff
 eco-signoff:
 	@status=0; \
 	for step in eco-fault eco-fault-1-1 eco-fault-1-1-bad eco-tile eco-tile-equiv eco-diff eco-diff-bad eco-tile-signoff eco-top eco-top-signoff \
-	        eco-checks eco-abstract eco-abstract-bad; do \
+	        eco-checks eco-abstract eco-abstract-bad check-mutant-back-rotate check-mutant-back-rotate-bad; do \
 	    $(MAKE) -k $$step || { echo "signoff: $$step failed"; status=1; }; \
 	done; \
 	exit $$status
