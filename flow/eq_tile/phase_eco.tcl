@@ -797,6 +797,17 @@ dict for {name unused} $critical_nets {
 }
 puts "phase_eco: $critical_fixed nets of short setup paths fixed for the router"
 
+# The clock tree keeps its routes where no register joined it
+set clock_fixed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && [$net getWireType] ne "FIXED"} {
+        $net setWireType FIXED
+        lappend fixed_nets $net
+        incr clock_fixed
+    }
+}
+puts "phase_eco: $clock_fixed clock nets fixed for the router"
+
 # The macro routes over the band on the top signal layer's free tracks,
 # beside the tile's own wires there, so those tracks are blocked for the
 # new wires. New wires into cells of the band stay below that layer.
