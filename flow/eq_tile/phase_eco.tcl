@@ -977,6 +977,30 @@ for {set round 1} {$round <= 4} {incr round} {
         break
     }
 }
+
+# The macro's exchange outputs come straight from the exchange output
+# registers, and flat timing of 1.0 left those paths 1.4 to 2.3 ps at SS.
+# The new wires beside the tile's clock nets make every register's clock
+# up to 4.5 ps later, which the tile's own budgets do not show, since
+# they count from a register of the same tree. These registers take their
+# SLVT twin, which has the same pins.
+set exchange_swapped 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^u_exchange\.x[lr]_dout\\?\[[0-9]+\\?\]} [$inst getName]] && ![box_in_band [$inst getBBox]]
+        && [regexp {^(.*)_ASAP7_75t_[LR]$} $master -> base]} {
+        set twin [$::db findMaster ${base}_ASAP7_75t_SL]
+        if {$twin ne "NULL"} {
+            set fixed [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $inst swapMaster $twin
+            $inst setDoNotTouch $fixed
+            incr exchange_swapped
+        }
+    }
+}
+puts "phase_eco: $exchange_swapped exchange output registers to SLVT"
+
 foreach net $held_nets {
     $net setDoNotTouch 0
 }
