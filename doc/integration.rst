@@ -471,12 +471,14 @@ touch.
 Release 1.2 edits the routed 1.0 tile again, with the 11-bit frequency
 fraction, and leaves the macro's own layout as it was. A chip that
 placed release 1.0 or 1.1 takes release 1.2 with the same floorplan,
-pins, supply straps and constraints. The hand-off views of release 1.2
-have not been written to completion yet, and ``make handoff-diff`` has
-not been run on them. The timing views that sign-off read agree with
-routed timing within 3.22 ps (tile, SS), 3.60 ps (tile, TT) and
-2.36 ps (macro, SS) on every port arc at SS, TT and FF (model comparison
-of ``signoff-clean-7``).
+pins, supply straps and constraints. The tile's shapes within 2 um of
+its outline on M5 and every implant layer are 1.0's, and its other new
+shapes there keep at least 0.45 um from the macro's wires. The
+hand-off's LEF, macro netlist and parasitics and pin plan are equal to
+1.0's (``make handoff-diff``, run ``handoff-1-2``). The timing views
+agree with routed timing within 3.40 ps (tile, SS), 3.81 ps (tile, TT)
+and 2.38 ps (macro, SS) on every port arc at SS, TT and FF (model
+comparison of ``own-checks-1-2``).
 
 9. Known Limitations
 ====================
