@@ -166,10 +166,22 @@ configuration. They are kept in the same form.
      - high
      - Release 1.2 widens the frequency fraction to 11 bits, which holds ``pd / 2**mu_freq`` exactly at every ``mu_freq`` of the field, so the rounding bit goes (specification, section 3.5). The loop keeps its 6 cycles.
      - Model test and bench runs ``phase_error`` at the lowest ``mu_freq`` at which the loop settles and at 15, in both formats, which fail on release 1.1 (``make eco-fault-1-1``) and pass on 1.2. Equivalence of the edited tile with a synthesis of the 1.2 RTL.
-     - run: every tile's mean within 0.47 steps in all five cases on 1.2 (``phase-error-3``)
+     - run: every tile's mean within 0.47 steps in all five cases on 1.2 (``phase-error-4``)
    * - E-3
      - The macro's sign-off counted each tile at 10.09 mW, the power of run ``tile-7``, in both releases, while the tile drew 10.14 mW in 1.0 and 10.36 mW in 1.1, so the macro's power and drop read about 4 mW low.
      - low
      - The macro's configurations no longer set the tile's power, so sign-off takes it from the tile run that each names as its report.
      - Macro sign-off's power and drop checks of release 1.2.
-     - run: 277.5 mW, drop 1.08% on VDD and 1.06% on VSS against 2.0%, each tile at the 10.39 mW of its own run (``top-sign-eco-2``)
+     - run: 278.1 mW, drop 1.08% on VDD and 1.06% on VSS against 2.0%, each tile at the 10.43 mW of its own run (``top-sign-eco-3``)
+   * - E-4
+     - The ECO's router put a new M5 wire into the tile's 2 um band, 24 nm beside the macro's M5 wire of ``net2221`` over ``u_tile_x1``, and its last Vt pass gave four input buffers of the band their SLVT twin. The macro was routed against 1.0's abstract, which keeps the band as drawn.
+     - medium
+     - The ECO stage blocks the band's free M5 tracks for its new wires and keeps every band cell's Vt; the wires of 1.0's short setup paths and clock nets stay fixed, and the exchange output registers take SLVT for the flat paths to the macro's outputs.
+     - Abstract band check (``make eco-abstract``) with its bad input, in every ``make signoff``; flat timing.
+     - run: no new abstract region on M5 or an implant layer, nearest macro shape 0.456 um (``own-checks-1-2``); flat setup +5.8 ps at SS (``signoff-clean-8``)
+   * - E-5
+     - The tile's per-corner port budget registers were named on release 1.0's tile, and the ECO'd tile's mean clock arrival lies 10 ps later at SS and 7 ps at TT, so sign-off's ``sdc`` check failed by 1.76 ps at TT.
+     - low
+     - The registers are named anew on the ECO'd tile (``make port-reference-eq_tile``); the layout's own register is kept, so the layout and views do not change.
+     - Sign-off's ``sdc`` check and ``make check-reference``.
+     - run: every register within 0.01 ps of its corner's mean, sdc PASS (``tile-sign-eco-4``, ``own-checks-1-2``)

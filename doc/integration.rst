@@ -340,8 +340,8 @@ own whole sign-off run.
    ==========================================  =========  ===============
    Item                                        Power      Run
    ==========================================  =========  ===============
-   ``eq_tile``                                 10.39 mW   tile-sign-eco-2
-   ``eq_top`` with its tiles (estimate)        277.5 mW   top-sign-eco-2
+   ``eq_tile``                                 10.43 mW   tile-sign-eco-4
+   ``eq_top`` with its tiles (estimate)        278.1 mW   top-sign-eco-3
    ==========================================  =========  ===============
 
 Each memory counts at its typical Liberty view's power plus the
@@ -350,20 +350,20 @@ memory. Four copies draw 1,110 mW (estimate).
 
 The drop limit of 2.5% per rail is shared as 0.5% inside the tile and 2.0%
 in the top, because the drops add. The drop of each level and their sum
-are given below. The tile's figures are 0.081% on VDD and 0.079% on VSS.
+are given below. The tile's figures are 0.083% on VDD and 0.080% on VSS.
 
 .. table:: Static drop, % of the supply
 
    ==================================  =========  =========  ========  ===============
    Level                               VDD        VSS        Limit     Run
    ==================================  =========  =========  ========  ===============
-   Tile                                0.08       0.08       0.5       tile-sign-eco-2
-   Top, tiles counted (estimate)       1.08       1.06       2.0       top-sign-eco-2
+   Tile                                0.08       0.08       0.5       tile-sign-eco-4
+   Top, tiles counted (estimate)       1.08       1.06       2.0       top-sign-eco-3
    Together (estimate)                 1.16       1.14       2.5
    ==================================  =========  =========  ========  ===============
 
 The top's worst points are 7.53 mV on VDD at the deskew memory of
-column 2 and 7.42 mV on VSS in ``u_tile_x1`` (top-sign-eco-2).
+column 2 and 7.45 mV on VSS in ``u_tile_x1`` (top-sign-eco-3).
 
 8. Hand-off Views
 =================

@@ -95,3 +95,21 @@ tile-release-eco-2,2026-12-23,eq_tile,release sign-off,13.2,0.0,6.8,0,0,2627.9,6
 top-drc-seed-3,2026-12-23,eq_top,drc only,-,-,-,-,0,-,6e60f8f,"signoff run --only drc --seed 1 -j 3 on the build of signoff-clean-7: drc PASS, 0 judged markers in 209 of 1045 windows (SIGNOFF PARTIAL, as --only gives)"
 top-drc-seed-4,2026-12-23,eq_top,drc only,-,-,-,-,0,-,6e60f8f,"signoff run --only drc --seed 2 -j 3 on the build of signoff-clean-7: drc PASS, 0 judged markers in 209 of 1045 windows (SIGNOFF PARTIAL, as --only gives)"
 ci-check-1,2026-12-23,both,test command,-,-,-,-,-,-,6e60f8f,".ci/run in a fresh clone with an empty HOME: exit 0 after 55 min"
+eco-13,2026-12-23,eq_tile,phase loop ECO,5.1,-,5.7,-,3,-,-,"trial on a copy of the build of signoff-clean-7: M5 blockage over the whole 2 um band for the ECO's routing: 406 shorts of the tile's own M5 wires with the blockage, the router stalled and left 3 violations; band cells kept their Vt; not committed"
+eco-14,2026-12-23,eq_tile,phase loop ECO,-3.4,-,5.8,-,0,2627.9,-,"trial: blockages on the 2680 free M5 tracks of the band only, band cells keep their Vt: 0 router violations, but rst_n to the enable of u_tap_bank.g_gate[3]'s clock gate at -3.4 ps SS, since input924 stayed LVT and the router moved the 1.0 wire from _20022_ to the gate (8.0 against 1.0's 7.1 fF); not committed"
+eco-15,2026-12-23,eq_tile,phase loop ECO,6.2,0.0,5.4,-,0,2627.9,6e0e23d,"free M5 tracks of the band blocked, band cells keep their Vt, 381 nets of 1.0 setup paths within 20 ps at SS fixed for the router: setup +6.2 ps SS, hold +5.4 ps FF (flow report), 0 router violations, 60 cells to a faster Vt; make eco-abstract PASS (no new M5 region, no implant change; nearest macro shapes 0.463 um M3, 0.456 um M4)"
+eco-16,2026-12-23,eq_tile,phase loop ECO,2.7,0.0,6.6,-,0,2627.9,38ce134,"as eco-15, and every clock net that keeps its wire (75 besides the band's) fixed for the router: only the 22 clock nets that gained flops have new wires (eco-15: 35, the root among them); setup +2.7 ps SS (tap_addr[2] to u_phase_loop.theta_fraction[2]), hold +6.6 ps FF (flow report), 0 router violations, 75 cells to a faster Vt; tile mean insertion 155.5 ps SS; make eco-abstract PASS"
+loop-probe-3,2026-12-23,eq_tile,model runs,-,-,-,-,-,-,-,"the 1.2 model on the settle line in 16QAM at mu_freq 15, mu_phase 7, every carrier at offset 0 (30 dB): the settled mean error is a standing bias set by the start phase, not wander (seed 0: -1.718 step at every window length from 2k to 324k symbols, spread 0.14 at 18k); period about 48 steps, up to 2.65 steps within about 100 steps of an I or Q axis, within 0.4 at 128 or more; 2 of 12 draws beyond 1 step (-1.75, -1.23); split of the error: rounding of the soft output rnd(p, 10) -3.90 step (inner points -9.56), the table rnd(theta, 2) a shared rotation that the loop absorbs, no detector dead zone; QPSK and offsets of 0.002 step per symbol or more within the bar"
+eco-17,2026-12-23,eq_tile,phase loop ECO,2.7,0.0,1.1,-,0,-,ad352fe,"as eco-16, and the 56 exchange output registers take their SLVT twin: eco-16 missed flat setup at SS by 0.1 ps (u_tile_y7 xr_dout[13] to xr_dout[41], launch clock 486.5 ps against 482.3 in 1.0, from the new wires' coupling on the tile's clock nets); now flat setup +5.8 ps SS (the aclk crossing), flat hold +8.0 ps FF, abutted +116.8 ps setup SS and +119.4 ps hold FF; tile flow report setup +2.7 ps SS, hold +1.1 ps FF (exchange output xl_dout[12]); sign-off slack group on the tile (tile-slack-trial) setup +7.6 ps, hold +6.9 ps; eco-abstract PASS"
+ci-check-2,2026-12-23,both,test command,-,-,-,-,-,-,ad352fe,".ci/run in a fresh clone with an empty HOME: exit 0 after 62 min, the mutant proof and its bad input among the targets"
+tile-sign-eco-3,2026-12-23,eq_tile,whole sign-off,6.3,0.0,6.9,0,0,2627.9,ad352fe,"in signoff-clean-8: SIGNOFF FAIL on sdc alone (27 passed): the per-corner reference registers named on the 1.0 tile lay 1.76 ps from the ECO'd tile's mean clock arrival at TT; mutants 93.3% (back rotation bit 7 left a survivor); recorded, kept as eq_tile_eco_record_ad352fe"
+tile-sign-eco-4,2026-12-23,eq_tile,whole sign-off,6.3,0.0,6.9,0,0,2627.9,1b3e4d3,"signoff run -j 4 --record from a clone of 1b3e4d3 on the build of signoff-clean-8 (views byte-identical): SIGNOFF PASS, 28 checks with the lock and frozen; sdc 20 of 20; 10.43 mW; drop 0.083% VDD 0.080% VSS; drc 0 judged in 36 of 49 windows; mutants 96.7% and 95.0% (survivors theta[8] live read, remaining bit 11; bit 7 proved equivalent); moved by hand into eq_tile_eco_record while top-sign-eco-3 ran, after its levels check had read the failing run"
+phase-error-4,2026-12-23,eq_tile,bench,-,-,-,-,-,-,1b3e4d3,"bench run phase_error of tile-sign-eco-4, every tile mean: cfo -0.03..+0.07, settle_qpsk_low -0.01..+0.01, settle_qpsk_high -0.24..+0.35, settle_qam16_low -0.47..+0.30, settle_qam16_high -0.35..+0.19 steps (RTL and bench as in phase-error-3)"
+own-checks-1-2,2026-12-23,both,own checks,-,-,-,-,-,-,1b3e4d3,"make eco-checks eco-abstract eco-abstract-bad check-mutant-back-rotate check-mutant-back-rotate-bad at 1b3e4d3 on a copy of the build of signoff-clean-8: all pass; models tile 3.40/3.81/1.90 ps, macro 2.38/1.86/1.58 ps; reference within 0.01 ps; SLVT tile 18.88%, top 11.13%, all levels 17.96%; pins 56 and 112; scan 4 chains 2666 flops, 36 chains 48455 flops; abstract band PASS (M3 0.463 um, M4 0.456 um)"
+handoff-1-2,2026-12-23,eq_top,hand-off,-,-,-,-,-,-,1b3e4d3,"make handoff with a clean tree on the copy of the build: 18 files and manifest (runs/release_1_2_manifest.txt), exit 2 on gds cells alone (the memories' empty cells); make handoff-diff PASS 0 faults against release 1.0, bad input rejected"
+top-drc-seed-5,2026-12-23,eq_top,drc only,-,-,-,-,0,-,ad352fe,"signoff run --only drc --seed 1 -j 3 on the trial build whose tile DEF and views are byte-identical to signoff-clean-8's: drc PASS, 0 judged markers in 209 of 1045 windows (SIGNOFF PARTIAL, as --only gives)"
+top-drc-seed-6,2026-12-23,eq_top,drc only,-,-,-,-,0,-,ad352fe,"signoff run --only drc --seed 2 -j 3 on the same trial build: drc PASS, 0 judged markers in 209 of 1045 windows (SIGNOFF PARTIAL)"
+tile-release-eco-3,2026-12-23,eq_tile,release sign-off,6.3,0.0,6.9,0,0,2627.9,1b3e4d3,"signoff run --release -j 4 from the clone of 1b3e4d3 on the build of signoff-clean-8: SIGNOFF PASS, 29 checks, record 18 of 18 equal"
+signoff-clean-8,2026-12-23,both,make signoff from a clean clone,16.8,0.0,7.8,-,0,2627.9,ad352fe,"fresh clone, empty HOME and build, both record options, 8 jobs: exit 2 after 4 h 6 min, on the tile's sign-off (sdc, stale per-corner reference registers), the macro's sign-off (levels, reading the tile's FAIL) and check-reference (same registers); faults on 1.0 and 1.1, ECO equivalence, layout difference (117 cells to another Vt), flat timing (setup +5.8 ps SS, hold +8.0 ps FF), clock reports, models, reset, SLVT, pins, scan, abstract band and the mutant proof pass"
+top-sign-eco-3,2026-12-23,eq_top,whole sign-off,16.8,0.0,7.8,-,0,5269.8,ad352fe,"in signoff-clean-8: SIGNOFF FAIL on levels alone (28 passed), which read the tile's failing tile-sign-eco-3 at its start; power 278.12 mW with each tile at its own run's 10.43 mW; drop 1.08% VDD 1.06% VSS; drc 0 judged markers in 209 of 1045 windows; routing 0 (check 10096 s); skew 38.4 ps; coverage 98.5% and 97.5%; mutants 96.7% and 85.0%; recorded"
+top-levels-1-2,2026-12-23,eq_top,levels only,-,-,-,-,-,-,1b3e4d3,"signoff run --only levels from the clone of 1b3e4d3 on the build of signoff-clean-8: levels PASS on the tile's tile-sign-eco-4 (SIGNOFF PARTIAL, as --only gives)"

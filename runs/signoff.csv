@@ -24,13 +24,13 @@ eq_tile_eco,core_area_um2,3528.36
 eq_tile_eco,die_area_um2,3657.83
 eq_tile_eco,excepted_endpoints,0
 eq_tile_eco,exceptions,4
-eq_tile_eco,hold_slack_ns,0.006766
+eq_tile_eco,hold_slack_ns,0.006945
 eq_tile_eco,period_ns,0.714
-eq_tile_eco,power_mw,10.3936
-eq_tile_eco,setup_slack_ns,0.013171
+eq_tile_eco,power_mw,10.4304
+eq_tile_eco,setup_slack_ns,0.006338
 eq_tile_eco,synth_cells,18458
 eq_tile_eco,timed_endpoints,10872
-eq_tile_eco,wire_length_um,86962.6
+eq_tile_eco,wire_length_um,86999.8
 eq_top,bench_cycles,6240
 eq_top,bench_symbols_per_cycle,16
 eq_top,bench_window_end_ns,3875.24
@@ -60,8 +60,8 @@ eq_top_eco,exceptions,8
 eq_top_eco,hold_slack_ns,0.007808
 eq_top_eco,max_delays_ns,0.714
 eq_top_eco,period_ns,0.714
-eq_top_eco,power_mw,277.53
-eq_top_eco,setup_slack_ns,0.014028
+eq_top_eco,power_mw,278.117
+eq_top_eco,setup_slack_ns,0.016784
 eq_top_eco,synth_cells,18622
 eq_top_eco,timed_endpoints,29996
 eq_top_eco,wire_length_um,508098
