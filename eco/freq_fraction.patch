@@ -1,8 +1,8 @@
 diff --git a/doc/plan.rst b/doc/plan.rst
-index b5c3c23..ffd3f12 100644
+index b5c3c23..1832ef3 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
-@@ -79,7 +79,7 @@ is the phase, which is an angle and wraps modulo 4096.
+@@ -79,7 +79,7 @@
     phase                12     4096 per turn, wraps
     phase fraction       6      1/64 step, starts at 32
     frequency            16     phase steps of 1/64 LSB per symbol, saturates
@@ -11,7 +11,7 @@ index b5c3c23..ffd3f12 100644
     back-rotated error   9      ``sat(rnd(q, 9), 9)``
     ===================  =====  ===========================================
  
-@@ -189,23 +189,23 @@ Each symbol updates the phase ``theta`` and the frequency ``f``::
+@@ -189,23 +189,23 @@
     theta = (theta + floor(f / 64) + c_p + rnd(pd, mu_phase)) mod 4096
     f     = sat(f + floor(pd / 2**mu_freq) + c_f, 16)
  
@@ -48,7 +48,7 @@ index b5c3c23..ffd3f12 100644
  
  Both update once per symbol. While the tile waits for a marker (section
  3.8), ``pd`` is taken as 0, so the phase keeps turning at ``f``. After
-@@ -275,14 +275,22 @@ fraction joins ``f`` two symbols after the detector it comes from
+@@ -275,14 +275,30 @@
  ------------------------
  
  Once the loop has settled under a constant carrier frequency offset, the
@@ -56,26 +56,31 @@ index b5c3c23..ffd3f12 100644
 -the mean detector output is zero and the mean phase error is only what
 -the fixed-point path adds. The table index ``rnd(theta, 2)`` adds a mean
 -of +0.5 step, because it rounds two bits half up. The rounding of the
--soft outputs adds no mean angle over the four quadrants. The mean phase
--error of every tile, measured from the decision to the soft output over
--the settled symbols, must therefore lie within one phase step
--(2 pi / 4096 rad). Its spread follows the noise and is not bounded here.
 +offset is carried by ``f`` and its fraction alone, which drop nothing at
 +any ``mu_freq``, so the mean detector output is zero and the mean phase
 +error is only what the fixed-point path adds. The table index
 +``rnd(theta, 2)`` adds a mean of +0.5 step, because it rounds two bits
-+half up. The rounding of the soft outputs adds no mean angle over the
-+four quadrants. The mean phase error of every tile, measured from the
-+decision to the soft output over the settled symbols, must therefore lie
-+within one phase step (2 pi / 4096 rad), at every ``mu_freq`` at which the
-+loop settles. Its spread follows the noise and is not bounded here.
++half up. In QPSK, and in 16QAM while the phase turns, the rounding of the
+ soft outputs adds no mean angle over the four quadrants. The mean phase
+ error of every tile, measured from the decision to the soft output over
+ the settled symbols, must therefore lie within one phase step
+-(2 pi / 4096 rad). Its spread follows the noise and is not bounded here.
++(2 pi / 4096 rad), at every ``mu_freq`` at which the loop settles. In
++16QAM with a frequency offset below 0.005 step per symbol, the noise does
++not dither that rounding while the phase stands near an axis, and the
++mean error can reach 3 steps. Its spread follows the noise and is not
++bounded here.
 +
 +The loop settles for ``mu_freq`` of 2 and above in QPSK and 3 and above in
 +16QAM, with ``mu_phase`` of 4 or 5 at the lowest. Below these, the
 +frequency path is too fast for the loop's delay of six symbols. At
 +``mu_freq`` 0 and 1 the loop does not settle at any ``mu_phase``, and at
-+``mu_freq`` 2 in 16QAM it does not settle on every tile. The slow pole of a settled loop
-+has a time constant of about ``2**(mu_freq - mu_phase + 6)`` symbols.
++``mu_freq`` 2 in 16QAM it does not settle on every tile. In 16QAM with
++adaptation on, the loop needs ``mu_phase`` 5 or more. At 4 the joint tap
++and phase loop slips in bursts, which move the means of some tiles beyond
++one step, most often at ``mu_freq`` 3 and 4. The slow pole of a settled
++loop has a time constant of about ``2**(mu_freq - mu_phase + 6)``
++symbols.
  
  4. Tile Pipeline
  ================

@@ -3,9 +3,9 @@
 .. Exact frequency fraction and release 1.2
 .. ======================================================================
 
-================================================
+=================================================
 Run Record: Exact Frequency Fraction, Release 1.2
-================================================
+=================================================
 
 1. Fault
 ========
@@ -188,6 +188,37 @@ amplitude, so the loop cancels the outer points' error and the inner
 points' remains in the mean. QPSK and offsets of 0.002 step per symbol
 or more stay within the bar. No case covers a zero offset, and the
 mend would change the RTL, so the weakness is listed in the README.
+
+Model runs of ``loop-probe-4`` set where section 3.10 holds. With
+every carrier's start phase within 0.2 rad of an axis, 16QAM at
+``mu_freq`` 8, ``mu_phase`` 5 and adaptation off left 31 of 64 tile
+means beyond one step at offset 0 (-2.32 to +2.65), none at 0.002 step
+per symbol (within 0.99) and none at 0.005 (within 0.36). With
+adaptation on at an offset of 0.77 step per symbol and ``mu_phase`` 4,
+the joint tap and phase loop slips in bursts, and 15 of 64 means over
+9,000 symbols lay beyond one step at ``mu_freq`` 3, with 1 to 5 in 128
+to 192 at ``mu_freq`` 4 to 8. At ``mu_phase`` 5 none did. Section 3.10
+now gives both limits, an offset below 0.005 step per symbol in 16QAM
+and ``mu_phase`` 5 or more in 16QAM with adaptation on. The RTL, the
+model and the cases do not change.
+
+.. table:: Tile means of ``loop-probe-4`` beyond one step (16QAM)
+
+   ========================================  ==============  ========  ================
+   Setting                                   Offset          Symbols   Beyond one step
+   ========================================  ==============  ========  ================
+   adaptation off, ``mu_phase`` 5, mf 8      0, near axis    18,000    31 of 64
+   adaptation off, ``mu_phase`` 5, mf 8      0.002           18,000    0 of 64
+   adaptation off, ``mu_phase`` 5, mf 8      0.005           18,000    0 of 64
+   adaptation on, ``mu_phase`` 7, mf 15      0, near axis    18,000    0 of 64
+   adaptation on, ``mu_phase`` 4, mf 3       0.77            9,000     15 of 64
+   adaptation on, ``mu_phase`` 4, mf 3       0.77            200,000   4 of 32
+   adaptation on, ``mu_phase`` 4, mf 4 to 8  0.77            9,000     8 of 512
+   adaptation on, ``mu_phase`` 5, mf 3 to 5  0.77            9,000     0 of 512
+   adaptation off, ``mu_phase`` 4, mf 3      0.77            9,000     0 of 64
+   ========================================  ==============  ========  ================
+
+``mf`` is ``mu_freq``, and offsets are in phase steps per symbol.
 
 5. Release Runs
 ===============

@@ -113,3 +113,4 @@ tile-release-eco-3,2026-12-23,eq_tile,release sign-off,6.3,0.0,6.9,0,0,2627.9,1b
 signoff-clean-8,2026-12-23,both,make signoff from a clean clone,16.8,0.0,7.8,-,0,2627.9,ad352fe,"fresh clone, empty HOME and build, both record options, 8 jobs: exit 2 after 4 h 6 min, on the tile's sign-off (sdc, stale per-corner reference registers), the macro's sign-off (levels, reading the tile's FAIL) and check-reference (same registers); faults on 1.0 and 1.1, ECO equivalence, layout difference (117 cells to another Vt), flat timing (setup +5.8 ps SS, hold +8.0 ps FF), clock reports, models, reset, SLVT, pins, scan, abstract band and the mutant proof pass"
 top-sign-eco-3,2026-12-23,eq_top,whole sign-off,16.8,0.0,7.8,-,0,5269.8,ad352fe,"in signoff-clean-8: SIGNOFF FAIL on levels alone (28 passed), which read the tile's failing tile-sign-eco-3 at its start; power 278.12 mW with each tile at its own run's 10.43 mW; drop 1.08% VDD 1.06% VSS; drc 0 judged markers in 209 of 1045 windows; routing 0 (check 10096 s); skew 38.4 ps; coverage 98.5% and 97.5%; mutants 96.7% and 85.0%; recorded"
 top-levels-1-2,2026-12-23,eq_top,levels only,-,-,-,-,-,-,1b3e4d3,"signoff run --only levels from the clone of 1b3e4d3 on the build of signoff-clean-8: levels PASS on the tile's tile-sign-eco-4 (SIGNOFF PARTIAL, as --only gives)"
+loop-probe-4,2026-12-23,eq_tile,model runs,-,-,-,-,-,-,92944bd,"the 1.2 model on the settle line (30 dB, no ISI, crosstalk or skew, training 2048) at 1 to 12 draws a setting: 16QAM adaptation off mu_phase 5 mu_freq 8 with start phases within 0.2 rad of an axis: offset 0 31 of 64 tile means beyond 1 step (-2.32..+2.65), 0.002 step per symbol within 0.99, 0.005 within 0.36, 0.01 and 0.02 within 0.27; random start phase at offset 0 1 draw of 12 beyond (-2.31..-1.91); adaptation on mu_phase 7 mu_freq 15 near an axis within 0.86 (64 tiles); QPSK near an axis within 0.36; 16QAM adaptation on offset 0.77 over 9000 symbols: mu_phase 4 mu_freq 3 15 of 64 beyond (-2.92..+3.52), mu_freq 4 1 of 64, 5 5 of 192, 6 1 of 128, 8 1 of 128; over 200000 symbols mu_freq 3 4 of 32 beyond (-1.06..+1.37), 4 to 8 within 0.32; mu_phase 5 mu_freq 3 to 5 0 of 512 (within 0.75); adaptation off mu_phase 4 mu_freq 3 within 0.45; QPSK adaptation on mu_phase 4 mu_freq 2 within 0.10"

@@ -80,7 +80,7 @@ reports), the tile's whole sign-off `tile-sign-eco-4` and the own checks
 | Target | Limit | Release 1.2 | Release 1.1 | Run of 1.2 |
 |---|---|---|---|---|
 | Throughput | 16 symbols per cycle | 16.000 | 16.000 | bench `test=workload` in `top-sign-eco-3` |
-| Settled phase error under a constant frequency offset | mean within 1 phase step on every tile | within 0.47 step in both formats at the lowest `mu_freq` at which the loop settles and at 15: QPSK -0.01 to +0.01 (`mu_freq` 2), -0.03 to +0.07 (8, case `cfo`), -0.24 to +0.35 (15); 16QAM -0.47 to +0.30 (3), -0.35 to +0.19 (15). `mu_freq` 0 and 1 do not settle (section Known weaknesses) | -0.03 to +0.07 at `mu_freq` 8; at 15, -42.80 to +25.45 (QPSK) and -20.80 to +18.90 (16QAM): fails | `phase-error-4` (1.1: `make eco-fault-1-1` in `signoff-clean-8`) |
+| Settled phase error under a constant frequency offset | mean within 1 phase step on every tile | within 0.47 step in both formats, adaptation off, at the lowest `mu_freq` at which the loop settles and at 15 (cases `settle_*`, offsets of +-0.01 to +-0.77 step per symbol, `mu_phase` 4 at the lowest `mu_freq` and 7 at 15): QPSK -0.01 to +0.01 (`mu_freq` 2), -0.24 to +0.35 (15); 16QAM -0.47 to +0.30 (3), -0.35 to +0.19 (15); QPSK -0.03 to +0.07 at `mu_freq` 8 and `mu_phase` 5 (case `cfo`, offsets 0 to 3.7 step per symbol). `mu_freq` 0 and 1 do not settle, and 16QAM with adaptation on needs `mu_phase` 5 (section Known weaknesses) | -0.03 to +0.07 at `mu_freq` 8; at 15, -42.80 to +25.45 (QPSK) and -20.80 to +18.90 (16QAM): fails | `phase-error-4` (1.1: `make eco-fault-1-1` in `signoff-clean-8`) |
 | Tile setup at SS, func | slack >= 0 at 714 ps | +6.3 ps | +7.4 ps | `tile-sign-eco-4` |
 | Tile hold at FF | slack >= 0 | +6.9 ps | +12.4 ps | `tile-sign-eco-4` |
 | Macro setup at SS, func | slack >= 0 at 714 ps | +16.8 ps (sign-off) | +15.0 ps (sign-off) | `top-sign-eco-3` |
@@ -247,9 +247,10 @@ Open at release 1.2:
 - The hand-off manifests compare files by SHA-256, and the GDS header
   carries the date it was written, so a GDS written again never matches
   its manifest.
-- The loop settles only from `mu_freq` 2 (QPSK) or 3 (16QAM), and a
-  16QAM tile with no frequency offset whose phase stands near an axis
-  settles up to 2.65 steps off (section Known weaknesses).
+- The loop settles only from `mu_freq` 2 (QPSK) or 3 (16QAM), 16QAM
+  with adaptation on needs `mu_phase` 5, and a 16QAM tile with a
+  frequency offset below 0.005 step per symbol whose phase stands near
+  an axis settles up to 2.65 steps off (section Known weaknesses).
 - The weaknesses of section Known weaknesses stand for 1.2 unless they
   name an earlier release.
 
@@ -500,24 +501,33 @@ unless they name one.
   (model runs: a spread of 256 to 296 steps in QPSK and 183 to 185 in
   16QAM, that of an unlocked loop), and in 16QAM at `mu_freq` 2 not on
   every tile (run `loop-probe-1`): the frequency path is then too fast
-  for the loop's delay. Section 3.10 holds where the loop settles, and
-  the specification says so.
-- In 16QAM a tile whose carrier has no frequency offset settles with a
-  standing mean error that depends on where its phase stands against
-  the I and Q axes: with a period of about 48 steps, up to 2.65 steps
-  within about 100 steps of an axis, and within 0.4 step 128 steps or
-  more away (model runs at `mu_freq` 15 and `mu_phase` 7, run
-  `loop-probe-3`). In 12 draws of noise and start phase, 2 settled
-  beyond the bar of one step (-1.75 and -1.23). The cause is the
+  for the loop's delay. In 16QAM with adaptation on and `mu_phase` 4,
+  the joint tap and phase loop slips in bursts (model runs at an offset
+  of 0.77 step per symbol, run `loop-probe-4`). Over 9,000 symbols, 15
+  of 64 tile means lie beyond one step at `mu_freq` 3 (-2.92 to +3.52),
+  1 of 64 at 4, 5 of 192 at 5, and 1 of 128 at 6 and at 8. Over 200,000
+  symbols 4 of 32 still do at `mu_freq` 3 (-1.06 to +1.37), and the rest
+  stay within 0.32 step. With `mu_phase` 5 every mean stays within 0.75
+  step at `mu_freq` 3 to 5, and with adaptation off within 0.45 at
+  `mu_freq` 3. Section 3.10 holds where the loop settles, and states
+  both limits.
+- In 16QAM a tile whose carrier has no frequency offset, or one below
+  0.005 step per symbol, settles with a standing mean error that depends
+  on where its phase stands against the I and Q axes. The cause is the
   rounding of the soft output, `rnd(p, 10)`: with the phase standing
   near an axis the noise no longer dithers it, and the inner points'
-  error of about -7 steps survives because the detector weights points
-  by their amplitude, so the loop cancels the outer points' error alone.
-  Section 3.10's premise that the soft rounding adds no mean angle over
-  the four quadrants does not hold there. QPSK, whose points share one
-  amplitude, and every offset of 0.002 step per symbol or more stay
-  within the bar. Other `mu_freq` were not tried, no test covers the
-  case, and the mend would change the RTL.
+  error survives because the detector weights points by their
+  amplitude, so the loop cancels the outer points' error alone. With
+  adaptation off at `mu_freq` 8 and `mu_phase` 5, and start phases
+  within 0.2 rad of an axis, 31 of 64 tile means lie beyond one step
+  (-2.32 to +2.65) at offset 0, all within 0.99 step at 0.002 step per
+  symbol and within 0.36 at 0.005 (model runs, `loop-probe-4`). At
+  `mu_freq` 15 and `mu_phase` 7 the means reach 2.65 steps within about
+  100 steps of an axis, and 2 of 12 draws of start phase settle beyond
+  one step (`loop-probe-3`); with adaptation on, 64 tiles near an axis
+  stay within 0.86 step (`loop-probe-4`). QPSK, whose points share one
+  amplitude, stays within 0.36 step near an axis. No bench case covers
+  the zero offset in 16QAM, and the mend would change the RTL.
 - The bench's warm-restart check catches a phase write that does not set
   the phase fraction to half a step, or keeps its carry, only on tiles
   whose fraction crosses a step before the snapshot (5 to 14 of 15 in
