@@ -172,16 +172,16 @@ configuration. They are kept in the same form.
      - low
      - The macro's configurations no longer set the tile's power, so sign-off takes it from the tile run that each names as its report.
      - Macro sign-off's power and drop checks of release 1.2.
-     - run: 278.1 mW, drop 1.08% on VDD and 1.06% on VSS against 2.0%, each tile at the 10.43 mW of its own run (``top-sign-eco-3``)
+     - run: 278.1 mW, drop 1.08% on VDD and 1.06% on VSS against 2.0%, each tile at the 10.43 mW of its own run (``top-sign-eco-4``)
    * - E-4
      - The ECO's router put a new M5 wire into the tile's 2 um band, 24 nm beside the macro's M5 wire of ``net2221`` over ``u_tile_x1``, and its last Vt pass gave four input buffers of the band their SLVT twin. The macro was routed against 1.0's abstract, which keeps the band as drawn.
      - medium
      - The ECO stage blocks the band's free M5 tracks for its new wires and keeps every band cell's Vt; the wires of 1.0's short setup paths and clock nets stay fixed, and the exchange output registers take SLVT for the flat paths to the macro's outputs.
      - Abstract band check (``make eco-abstract``) with its bad input, in every ``make signoff``; flat timing.
-     - run: no new abstract region on M5 or an implant layer, nearest macro shape 0.456 um (``own-checks-1-2``); flat setup +5.8 ps at SS (``signoff-clean-8``)
+     - run: no new abstract region on M5 or an implant layer, nearest macro shape 0.456 um; flat setup +5.8 ps at SS (``signoff-clean-9``)
    * - E-5
      - The tile's per-corner port budget registers were named on release 1.0's tile, and the ECO'd tile's mean clock arrival lies 10 ps later at SS and 7 ps at TT, so sign-off's ``sdc`` check failed by 1.76 ps at TT.
      - low
      - The registers are named anew on the ECO'd tile (``make port-reference-eq_tile``); the layout's own register is kept, so the layout and views do not change.
      - Sign-off's ``sdc`` check and ``make check-reference``.
-     - run: every register within 0.01 ps of its corner's mean, sdc PASS (``tile-sign-eco-4``, ``own-checks-1-2``)
+     - run: every register within 0.01 ps of its corner's mean, sdc PASS (``tile-sign-eco-5``, ``signoff-clean-9``)

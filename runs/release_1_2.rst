@@ -265,8 +265,8 @@ The macro's whole sign-off of ``signoff-clean-8`` (``top-sign-eco-3``)
 passed every check but ``levels``, which had read the tile's failing
 run before it was replaced. A run of ``levels`` alone from the clone of
 ``1b3e4d3`` passes (``top-levels-1-2``, SIGNOFF PARTIAL). A whole macro
-sign-off of ``1b3e4d3`` was not run, so the macro of release 1.2 has no
-SIGNOFF PASS yet::
+sign-off of ``1b3e4d3`` was not run in that round, so that run ends in
+SIGNOFF FAIL::
 
    SIGNOFF FAIL eq_top_eco (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
    FAIL  levels       build/signoff_runs/eq_tile_eco_record/report.json says FAIL
@@ -290,6 +290,33 @@ whose tile DEF and views are byte-identical to those of
 macro's sign-off) gave SIGNOFF PASS with 29 checks and the record 18 of
 18 equal (``tile-release-eco-3``).
 
+The third run, of ``92944bd``, whose design, constraint and flow files
+are those of ``1b3e4d3``, ran ``make signoff`` the same way
+(``signoff-clean-9``) and ended after 1 h 51 min with exit 0. Both
+whole sign-offs pass, the macro's reading the tile's passing run of the
+same make::
+
+   SIGNOFF PASS eq_tile_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS eq_top_eco: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   PASS  levels       1 of 1 items passed
+   PASS  routing      6 of 6 items passed, 4489 s
+
+The figures of both records equal those committed from ``tile-sign-eco-4``
+and ``top-sign-eco-3``, and the ECO'd tile's routed netlist equals
+release 1.2's by SHA-256. The own checks, the abstract band check and
+the mutant proof pass in the same run, each with its bad input
+rejected. The tile's flow report now gives +1.3 ps at SS on the path
+from ``tap_addr[2]``, against +2.7 ps in section 3, because its port
+budget counts from the reference register named anew at ``1b3e4d3``;
+sign-off gives +6.3 ps in both runs. The tile's release run on that
+build gave SIGNOFF PASS with 29 checks and the record 18 of 18 equal
+(``tile-release-eco-4``), and the macro's gave SIGNOFF PASS with 30
+checks and the record 19 of 19 equal (``top-release-eco-1``)::
+
+   SIGNOFF PASS eq_top_eco: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  record       19 of 19 items passed
+   PASS  routing      6 of 6 items passed, 4567 s
+
 6. Hand-off
 ===========
 
@@ -302,10 +329,18 @@ passes with 0 faults: LEF, macro netlist and parasitics, pin plan and
 README equal, the other files changed for their listed reasons; its bad
 input is rejected.
 
+``make eco-handoff`` and ``make handoff-diff`` at ``92944bd`` on a copy
+of the build of ``signoff-clean-9`` (``handoff-1-3``) give the same
+checks, and 15 of the 18 files equal release 1.2's manifest by SHA-256.
+The GDS differs by its date header. The func and shift SDC at SS differ
+at equal size; the listed reason for them is the writer's order of two
+equal derate lines of a memory, which could not be confirmed line by
+line, since the earlier files were not kept.
+
 7. Not Run
 ==========
 
-- The macro's whole sign-off and release run at ``1b3e4d3``: its routing
-  check alone takes about 2 h 50 min.
+- A fresh ``make signoff`` of ``cdc0122`` or later, whose specification
+  patch differs from ``92944bd``'s in ``doc/plan.rst`` alone.
 - A keep-out for the new wires beside the tile's clock nets, which
   would avoid their coupling (section 3).

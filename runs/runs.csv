@@ -114,3 +114,11 @@ signoff-clean-8,2026-12-23,both,make signoff from a clean clone,16.8,0.0,7.8,-,0
 top-sign-eco-3,2026-12-23,eq_top,whole sign-off,16.8,0.0,7.8,-,0,5269.8,ad352fe,"in signoff-clean-8: SIGNOFF FAIL on levels alone (28 passed), which read the tile's failing tile-sign-eco-3 at its start; power 278.12 mW with each tile at its own run's 10.43 mW; drop 1.08% VDD 1.06% VSS; drc 0 judged markers in 209 of 1045 windows; routing 0 (check 10096 s); skew 38.4 ps; coverage 98.5% and 97.5%; mutants 96.7% and 85.0%; recorded"
 top-levels-1-2,2026-12-23,eq_top,levels only,-,-,-,-,-,-,1b3e4d3,"signoff run --only levels from the clone of 1b3e4d3 on the build of signoff-clean-8: levels PASS on the tile's tile-sign-eco-4 (SIGNOFF PARTIAL, as --only gives)"
 loop-probe-4,2026-12-23,eq_tile,model runs,-,-,-,-,-,-,92944bd,"the 1.2 model on the settle line (30 dB, no ISI, crosstalk or skew, training 2048) at 1 to 12 draws a setting: 16QAM adaptation off mu_phase 5 mu_freq 8 with start phases within 0.2 rad of an axis: offset 0 31 of 64 tile means beyond 1 step (-2.32..+2.65), 0.002 step per symbol within 0.99, 0.005 within 0.36, 0.01 and 0.02 within 0.27; random start phase at offset 0 1 draw of 12 beyond (-2.31..-1.91); adaptation on mu_phase 7 mu_freq 15 near an axis within 0.86 (64 tiles); QPSK near an axis within 0.36; 16QAM adaptation on offset 0.77 over 9000 symbols: mu_phase 4 mu_freq 3 15 of 64 beyond (-2.92..+3.52), mu_freq 4 1 of 64, 5 5 of 192, 6 1 of 128, 8 1 of 128; over 200000 symbols mu_freq 3 4 of 32 beyond (-1.06..+1.37), 4 to 8 within 0.32; mu_phase 5 mu_freq 3 to 5 0 of 512 (within 0.75); adaptation off mu_phase 4 mu_freq 3 within 0.45; QPSK adaptation on mu_phase 4 mu_freq 2 within 0.10"
+ci-check-3,2026-12-23,both,test command,-,-,-,-,-,-,cdc0122,".ci/run in a fresh clone with an empty HOME: exit 0 after 32 min; the bad inputs of every own check rejected"
+signoff-clean-9,2026-12-23,both,make signoff from a clean clone,16.8,0.0,7.8,-,0,2627.9,92944bd,"fresh clone, empty HOME and build, both record options, 8 jobs: exit 0 after 1 h 51 min; SIGNOFF PASS at both levels (tile-sign-eco-5, top-sign-eco-4); faults on 1.0 and 1.1, ECO equivalence, layout difference (338 added, 4 removed, 0 moved, 117 to another Vt), flat timing (setup +5.8 ps SS, +106.9 TT, +155.4 FF; hold +8.0 ps FF; abutted +116.8/+119.4), clock reports, models (tile 3.40/3.81/1.90 ps, macro 2.38/1.86/1.58), reference (within 0.01 ps), reset, SLVT (tile 18.88%, all levels 17.96%), pins (56, 112), scan (4 chains 2666 flops, 36 chains 48455), abstract band (M3 0.463 um, M4 0.456 um) and the mutant proof pass, each bad input rejected; the ECO'd tile's routed netlist equals release 1.2's by SHA-256; the tile's flow report gives setup +1.3 ps at SS on tap_addr[2] with the reference registers of 1b3e4d3"
+tile-sign-eco-5,2026-12-23,eq_tile,whole sign-off,6.3,0.0,6.9,0,0,2627.9,92944bd,"in signoff-clean-9: SIGNOFF PASS, 28 checks with the lock and frozen; sdc 20 of 20; 10.43 mW; drop 0.083% VDD 0.080% VSS; drc 0 judged; mutants 96.7% and 95.0% (survivors theta[8] live read, remaining bit 11); recorded, figures equal to the committed record"
+phase-error-5,2026-12-23,eq_tile,bench,-,-,-,-,-,-,92944bd,"bench run phase_error of tile-sign-eco-5, every tile mean: cfo -0.03..+0.07, settle_qpsk_low -0.01..+0.01, settle_qpsk_high -0.24..+0.35, settle_qam16_low -0.47..+0.30, settle_qam16_high -0.35..+0.19 steps"
+top-sign-eco-4,2026-12-23,eq_top,whole sign-off,16.8,0.0,7.8,-,0,5269.8,92944bd,"in signoff-clean-9: SIGNOFF PASS, 29 checks, levels on tile-sign-eco-5; power 278.12 mW with each tile at 10.43 mW; drop 1.08% VDD 1.06% VSS; drc 0 judged markers in 209 of 1045 windows; routing 0 (check 4489 s); coverage 98.5% and 97.5%; mutants 96.7% and 85.0%; recorded, figures equal to the committed record"
+tile-release-eco-4,2026-12-23,eq_tile,release sign-off,6.3,0.0,6.9,0,0,2627.9,92944bd,"signoff run --release -j 4 on the build of signoff-clean-9, beside the macro's release run: SIGNOFF PASS, 29 checks, record 18 of 18 equal"
+handoff-1-3,2026-12-23,eq_top,hand-off,-,-,-,-,-,-,92944bd,"make eco-handoff and make handoff-diff at 92944bd (clean tree) on a copy of the build of signoff-clean-9: 18 files; gds cells FAIL on the memories' empty cells (exit 2), lef abstract and pin match PASS; handoff-diff PASS 0 faults; against release 1.2's manifest 15 files equal by SHA-256, the GDS (its date header) and the func and shift SDC at SS differ, the SDC at equal size"
+top-release-eco-1,2026-12-23,eq_top,release sign-off,16.8,0.0,7.8,-,0,5269.8,92944bd,"signoff run --release -j 8 on the build of signoff-clean-9, reading tile-sign-eco-5: SIGNOFF PASS, 30 checks, record 19 of 19 equal; routing check 4567 s"

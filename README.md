@@ -36,29 +36,29 @@ writes the patched sources, among them the current specification, to
 every figure; the record is `runs/release_1_2.rst`.
 
 Release 1.2 is commit `1b3e4d3`, the commit that its hand-off manifest
-names. It was judged on one clean `make signoff` of commit `ad352fe`
-(run `signoff-clean-8`: a fresh clone with an empty HOME and an empty
-build folder), which differs from `1b3e4d3` only in the tile's port
-budget reference registers for sign-off
-(`constraints/eq_tile_reference_corners.tcl`). In that run the tile's
-whole sign-off failed on `sdc` alone, because those registers had been
-named on release 1.0's tile and lay 1.76 ps from the ECO'd tile's mean
-clock arrival at TT (`tile-sign-eco-3`). Commit `1b3e4d3` names them
-anew; the layout and the tile's LEF, GDS and Liberty views do not
-change (the rebuilt views are byte-identical). On the same build at
-`1b3e4d3` the tile's whole sign-off then gives SIGNOFF PASS with 28
-checks passed, the lock and `frozen` among them (`tile-sign-eco-4`).
-That run was moved by hand into the folder that the macro's sign-off
-reads for the tile's power and verdict, while the macro's sign-off ran. The macro's whole sign-off in `signoff-clean-8` (`top-sign-eco-3`) passed 28 checks, among them drc with no judged marker in 209 of 1045 windows, routing and LVS with no fault, drop, power with each tile at its own run's power, electrical, slack, sdc, clocks, mutants and the goals, and failed `levels` alone: that check had read the tile's failing run before it was replaced, and the run ends in SIGNOFF FAIL. A run of `levels` alone at `1b3e4d3` passes on the tile's SIGNOFF PASS (`top-levels-1-2`, SIGNOFF PARTIAL, as `--only` gives). The macro of release 1.2 therefore has no SIGNOFF PASS of its own yet (open items of section Release 1.2). The faults on releases 1.0 and 1.1, the
-ECO's equivalence and layout difference, flat timing and the clock
-reports pass in `signoff-clean-8`; the model comparison, the reference
-check, the four-state reset, SLVT share, pin match, scan shift through
-all chains of both levels, the abstract band check and the proof of the
-tile's surviving mutant pass at `1b3e4d3` on a copy of that build
-(`own-checks-1-2`). `signoff/pending` is empty. The first candidate of
-1.2, commit `6e60f8f`, passed sign-off at both levels but failed the
-abstract band check; the ECO stage now keeps the tile's band at the
-outline as 1.0 drew it (section Release 1.2).
+names. It is judged on one clean `make signoff` of commit `92944bd` (run
+`signoff-clean-9`: a fresh clone with an empty HOME and an empty build
+folder, both record options), whose design, constraint and flow files
+are those of `1b3e4d3`; the commits between change documents, run
+records, the bench notes, the picture and the reasons of the expected
+hand-off difference. The run ended with exit 0 after 1 h 51 min. In it the
+tile's whole sign-off gives SIGNOFF PASS with 28 checks passed, the
+lock and `frozen` among them (`tile-sign-eco-5`), and the macro's whole
+sign-off, which reads that run for the tile's power and verdict, gives
+SIGNOFF PASS with 29 checks passed (`top-sign-eco-4`), among them drc
+with no judged marker in 209 of 1045 windows, routing and LVS with no
+fault, drop, power, electrical, slack, sdc, clocks, mutants, `levels`
+and the goals. The faults on releases 1.0 and 1.1, the ECO's
+equivalence and layout difference, flat timing, the clock reports, the
+model comparison, the reference check, the four-state reset, SLVT
+share, pin match, scan shift through all chains of both levels, the
+abstract band check and the proof of the tile's surviving mutant pass
+in the same run. The release runs on the same build give SIGNOFF PASS at both levels with every recorded figure equal (`tile-release-eco-4`, 29 checks, 18 of 18; `top-release-eco-1`, 30 checks, 19 of 19), and `make handoff` and `make handoff-diff` at `92944bd` give the checks of every release (`handoff-1-3`). `signoff/pending` is empty. Commit
+`cdc0122` then corrected section 3.10 of the specification, in words
+alone (the patched RTL, model and cases are unchanged). The first
+candidate of 1.2, commit `6e60f8f`, passed sign-off at both levels but
+failed the abstract band check; the ECO stage now keeps the tile's band
+at the outline as 1.0 drew it (section Release 1.2).
 What stays open is listed at the end of section Release 1.2.
 
 Release 1.0 is commit `e1ef8a5` and release 1.1 commit `fe07c01`, the
@@ -70,46 +70,44 @@ message, and comes as a patch in `eco/`.
 
 The table gives each target against its measured figure at release 1.2
 and at release 1.1, and the runs that made them. Release 1.2's figures
-come from the clean run `signoff-clean-8` (the macro's whole sign-off
-`top-sign-eco-3`, the flow's reports, flat timing and the clock
-reports), the tile's whole sign-off `tile-sign-eco-4` and the own checks
-`own-checks-1-2`, both on that build at `1b3e4d3` (section Release
-1.2). Release 1.1's come from
+come from the clean run `signoff-clean-9` (the whole sign-offs
+`tile-sign-eco-5` and `top-sign-eco-4`, the flow's reports, flat timing,
+the clock reports and the own checks). Release 1.1's come from
 `signoff-clean-6`; release 1.0's are in section Release 1.1.
 
 | Target | Limit | Release 1.2 | Release 1.1 | Run of 1.2 |
 |---|---|---|---|---|
-| Throughput | 16 symbols per cycle | 16.000 | 16.000 | bench `test=workload` in `top-sign-eco-3` |
-| Settled phase error under a constant frequency offset | mean within 1 phase step on every tile | within 0.47 step in both formats, adaptation off, at the lowest `mu_freq` at which the loop settles and at 15 (cases `settle_*`, offsets of +-0.01 to +-0.77 step per symbol, `mu_phase` 4 at the lowest `mu_freq` and 7 at 15): QPSK -0.01 to +0.01 (`mu_freq` 2), -0.24 to +0.35 (15); 16QAM -0.47 to +0.30 (3), -0.35 to +0.19 (15); QPSK -0.03 to +0.07 at `mu_freq` 8 and `mu_phase` 5 (case `cfo`, offsets 0 to 3.7 step per symbol). `mu_freq` 0 and 1 do not settle, and 16QAM with adaptation on needs `mu_phase` 5 (section Known weaknesses) | -0.03 to +0.07 at `mu_freq` 8; at 15, -42.80 to +25.45 (QPSK) and -20.80 to +18.90 (16QAM): fails | `phase-error-4` (1.1: `make eco-fault-1-1` in `signoff-clean-8`) |
-| Tile setup at SS, func | slack >= 0 at 714 ps | +6.3 ps | +7.4 ps | `tile-sign-eco-4` |
-| Tile hold at FF | slack >= 0 | +6.9 ps | +12.4 ps | `tile-sign-eco-4` |
-| Macro setup at SS, func | slack >= 0 at 714 ps | +16.8 ps (sign-off) | +15.0 ps (sign-off) | `top-sign-eco-3` |
-| Macro hold at FF | slack >= 0 | +7.8 ps (sign-off) | +7.8 ps (sign-off) | `top-sign-eco-3` |
-| Flat timing across both levels | slack >= 0 | setup +5.8 ps at SS (the `aclk` crossing), +106.9 ps TT, +155.4 ps FF; hold +8.0 ps at FF; shift mode met | setup +1.4 ps at SS, +97.7 ps TT, +150.4 ps FF; hold +10.3 ps at FF; shift mode met | flat timing of `signoff-clean-8` |
-| Two abutted copies | slack >= 0 | setup +116.8 ps at SS, hold +119.4 ps at FF | setup +99.2 ps at SS, hold +124.4 ps at FF | flat timing of `signoff-clean-8` |
-| `aclk` 0 to 100 ps after `clk` | slack >= 0 at both ends | setup +5.8 ps (0 ps) and +11.5 ps (100 ps) at SS, hold met | setup +5.8 ps (0 ps) and +11.5 ps (100 ps) at SS, hold met | flat timing of `signoff-clean-8` |
-| Insertion delay | at most 650 ps | 492.3 ps at SS over every register (flat timing); the clock report gives 469.8 ps | 492.3 ps (flat timing); 469.9 ps (clock report) | flat timing and clock report of `signoff-clean-8` |
-| Skew over every register | at most 120 ps | 58.9 ps at SS (flat timing); the clock report gives 41.4 ps, sign-off 38.4 ps | 58.3 ps (flat timing); 40.9 ps (clock report), sign-off 38.2 ps | flat timing and clock report of `signoff-clean-8`, `top-sign-eco-3` |
-| Columns 0 and 7 clock pins | within 15 ps | 1.9 ps at SS | 1.9 ps at SS | clock report of `signoff-clean-8` |
-| Macro left- against right-edge exchange registers | within 30 ps | 3.4 ps at SS, 2.9 TT, 2.7 FF | 3.4 ps at SS, 2.9 TT, 2.7 FF | flat timing of `signoff-clean-8` |
-| Tile left against right exchange group | within 10 ps | -0.3 ps at SS, -0.0 TT, +0.1 FF (left mean minus right mean) | -0.3 ps at SS, -0.1 TT, +0.1 FF | tile clock reports of `signoff-clean-8` |
-| Tile drop | at most 0.5% | 0.083% VDD, 0.080% VSS | 0.085% VDD, 0.079% VSS | `tile-sign-eco-4` |
-| Macro drop | at most 2.0% | 1.08% VDD, 1.06% VSS, at 278.1 mW with each tile at its own run's 10.43 mW | 1.08% VDD, 1.05% VSS, at 272.7 mW with each tile at 10.09 mW | `top-sign-eco-3` |
-| Router violations | 0 | tile 0; macro 0 in sign-off's routing check | tile 0; macro 0 | `tile-sign-eco-4`, `top-sign-eco-3` |
-| DRC deck | no class beyond a stock block's | tile 0 judged markers in 36 of 49 windows; macro 0 judged markers in 209 of 1045 windows, and 0 in two more draws of 209 windows (seeds 1 and 2) | tile 0 judged markers in 36 of 49 windows; macro 0 in 209 of 1045 windows, and 0 in two more draws | `tile-sign-eco-4`, `top-sign-eco-3`, `top-drc-seed-5`, `top-drc-seed-6` |
-| Port buffers | every switching port | 0 ports without a buffer (the macro's netlist is 1.0's) | 0 | `top-sign-eco-3` |
-| SLVT share | at most 28% | tile 18.88%, macro top 11.13%, all levels 17.96% | tile 18.27%, macro top 11.13%, all levels 17.43% | `check-vt` in `own-checks-1-2` |
-| Liberty against routed STA | within 10 ps | tile 3.40 ps SS, 3.81 TT, 1.90 FF; macro 2.38, 1.86, 1.58 (every port arc) | tile 1.75 ps SS, 2.92 TT, 1.44 FF; macro 2.25, 1.85, 1.52 | `check-models` in `own-checks-1-2` |
-| Port budget reference | nearest the mean at each corner | within 0.01 ps of the nearest register at both levels, the tile's registers named anew for 1.2; sdc check passes | within 1 ps at both levels; sdc check passes | `check-reference` in `own-checks-1-2`, `tile-sign-eco-4`, `top-sign-eco-3` |
-| Exchange pins of the LEFs | identical offsets and layers | macro 112 pairs, tile 56 pairs, on M4 at identical offsets | macro 112 pairs, tile 56 pairs, on M4 | `check-pins` in `own-checks-1-2` |
-| Scan | every chain shifts | tile 4 chains (2666 flops, 44 of them new), macro 36 chains (48,455 flops) | tile 4 chains (2657 flops), macro 36 chains (48,311 flops) | `check-scan` in `own-checks-1-2` |
-| Outline | at most 103,500 um2 (goal), about 3:1 | 549.504 x 188.190 um (2.92:1), 103,411 um2 | the same | `top-sign-eco-3` goals |
-| Tile outline | at most 3,660 um2 (goal) | 60.48 um square, 3,657.8 um2 | the same | `tile-sign-eco-4` goals |
-| Cells as placed | about 340,000 | 348,947 after placement (1.0's placement, kept); 16 x 21,027 + 44,881 = 381,313 as routed | 348,947; 379,777 as routed | `tile-sign-eco-4`, `top-sign-eco-3` |
-| Power | no limit | tile 10.43 mW, macro 278.12 mW at TT with each tile at 10.43 mW | tile 10.36 mW, macro 272.67 mW at TT (each tile at 10.09 mW) | `tile-sign-eco-4`, `top-sign-eco-3` |
-| Line and branch coverage | at least 90% | tile 96.9% and 96.0%, macro 98.5% and 97.5% | tile 96.9% and 96.0%, macro 98.5% and 97.5% | `tile-sign-eco-4`, `top-sign-eco-3` |
-| Mutants | 26 of 30, 14 of 20 in control | tile 96.7% and 95.0%, macro 96.7% and 85.0% | tile 96.7% and 95.0%, macro 96.7% and 85.0% | `tile-sign-eco-4`, `top-sign-eco-3` |
-| Equivalence of the final netlists | proved | the ECO'd tile's routed netlist proved against a fresh synthesis of the 1.2 RTL (`make eco-tile-equiv`, and `equiv`: 2666 of 2666 registers, 92 of 92 outputs); against the RTL (`rtl`) 2185 of 2666 register next states proved, and 481 of 8090 compare points (`u_back_rotate`) on 64 runs of 20,000 random cycles with no difference; the macro proved in full by both checks (5803 registers, 441 outputs), tiles at their pins | tile: `equiv` 2657 of 2657 registers; `rtl` 2176 of 2657 next states proved and 481 of 8063 points on random cycles; macro proved in full | `signoff-clean-8`, `tile-sign-eco-4`, `top-sign-eco-3` |
+| Throughput | 16 symbols per cycle | 16.000 | 16.000 | bench `test=workload` in `top-sign-eco-4` |
+| Settled phase error under a constant frequency offset | mean within 1 phase step on every tile | within 0.47 step in both formats, adaptation off, at the lowest `mu_freq` at which the loop settles and at 15 (cases `settle_*`, offsets of +-0.01 to +-0.77 step per symbol, `mu_phase` 4 at the lowest `mu_freq` and 7 at 15): QPSK -0.01 to +0.01 (`mu_freq` 2), -0.24 to +0.35 (15); 16QAM -0.47 to +0.30 (3), -0.35 to +0.19 (15); QPSK -0.03 to +0.07 at `mu_freq` 8 and `mu_phase` 5 (case `cfo`, offsets 0 to 3.7 step per symbol). `mu_freq` 0 and 1 do not settle, and 16QAM with adaptation on needs `mu_phase` 5 (section Known weaknesses) | -0.03 to +0.07 at `mu_freq` 8; at 15, -42.80 to +25.45 (QPSK) and -20.80 to +18.90 (16QAM): fails | `phase-error-5` (1.1: `make eco-fault-1-1` in `signoff-clean-9`) |
+| Tile setup at SS, func | slack >= 0 at 714 ps | +6.3 ps | +7.4 ps | `tile-sign-eco-5` |
+| Tile hold at FF | slack >= 0 | +6.9 ps | +12.4 ps | `tile-sign-eco-5` |
+| Macro setup at SS, func | slack >= 0 at 714 ps | +16.8 ps (sign-off) | +15.0 ps (sign-off) | `top-sign-eco-4` |
+| Macro hold at FF | slack >= 0 | +7.8 ps (sign-off) | +7.8 ps (sign-off) | `top-sign-eco-4` |
+| Flat timing across both levels | slack >= 0 | setup +5.8 ps at SS (the `aclk` crossing), +106.9 ps TT, +155.4 ps FF; hold +8.0 ps at FF; shift mode met | setup +1.4 ps at SS, +97.7 ps TT, +150.4 ps FF; hold +10.3 ps at FF; shift mode met | flat timing of `signoff-clean-9` |
+| Two abutted copies | slack >= 0 | setup +116.8 ps at SS, hold +119.4 ps at FF | setup +99.2 ps at SS, hold +124.4 ps at FF | flat timing of `signoff-clean-9` |
+| `aclk` 0 to 100 ps after `clk` | slack >= 0 at both ends | setup +5.8 ps (0 ps) and +11.5 ps (100 ps) at SS, hold met | setup +5.8 ps (0 ps) and +11.5 ps (100 ps) at SS, hold met | flat timing of `signoff-clean-9` |
+| Insertion delay | at most 650 ps | 492.3 ps at SS over every register (flat timing); the clock report gives 469.8 ps | 492.3 ps (flat timing); 469.9 ps (clock report) | flat timing and clock report of `signoff-clean-9` |
+| Skew over every register | at most 120 ps | 58.9 ps at SS (flat timing); the clock report gives 41.4 ps, sign-off 38.4 ps | 58.3 ps (flat timing); 40.9 ps (clock report), sign-off 38.2 ps | flat timing and clock report of `signoff-clean-9`, `top-sign-eco-4` |
+| Columns 0 and 7 clock pins | within 15 ps | 1.9 ps at SS | 1.9 ps at SS | clock report of `signoff-clean-9` |
+| Macro left- against right-edge exchange registers | within 30 ps | 3.4 ps at SS, 2.9 TT, 2.7 FF | 3.4 ps at SS, 2.9 TT, 2.7 FF | flat timing of `signoff-clean-9` |
+| Tile left against right exchange group | within 10 ps | -0.3 ps at SS, -0.0 TT, +0.1 FF (left mean minus right mean) | -0.3 ps at SS, -0.1 TT, +0.1 FF | tile clock reports of `signoff-clean-9` |
+| Tile drop | at most 0.5% | 0.083% VDD, 0.080% VSS | 0.085% VDD, 0.079% VSS | `tile-sign-eco-5` |
+| Macro drop | at most 2.0% | 1.08% VDD, 1.06% VSS, at 278.1 mW with each tile at its own run's 10.43 mW | 1.08% VDD, 1.05% VSS, at 272.7 mW with each tile at 10.09 mW | `top-sign-eco-4` |
+| Router violations | 0 | tile 0; macro 0 in sign-off's routing check | tile 0; macro 0 | `tile-sign-eco-5`, `top-sign-eco-4` |
+| DRC deck | no class beyond a stock block's | tile 0 judged markers in 36 of 49 windows; macro 0 judged markers in 209 of 1045 windows, and 0 in two more draws of 209 windows (seeds 1 and 2) | tile 0 judged markers in 36 of 49 windows; macro 0 in 209 of 1045 windows, and 0 in two more draws | `tile-sign-eco-5`, `top-sign-eco-4`, `top-drc-seed-5`, `top-drc-seed-6` |
+| Port buffers | every switching port | 0 ports without a buffer (the macro's netlist is 1.0's) | 0 | `top-sign-eco-4` |
+| SLVT share | at most 28% | tile 18.88%, macro top 11.13%, all levels 17.96% | tile 18.27%, macro top 11.13%, all levels 17.43% | `check-vt` in `signoff-clean-9` |
+| Liberty against routed STA | within 10 ps | tile 3.40 ps SS, 3.81 TT, 1.90 FF; macro 2.38, 1.86, 1.58 (every port arc) | tile 1.75 ps SS, 2.92 TT, 1.44 FF; macro 2.25, 1.85, 1.52 | `check-models` in `signoff-clean-9` |
+| Port budget reference | nearest the mean at each corner | within 0.01 ps of the nearest register at both levels, the tile's registers named anew for 1.2; sdc check passes | within 1 ps at both levels; sdc check passes | `check-reference` in `signoff-clean-9`, `tile-sign-eco-5`, `top-sign-eco-4` |
+| Exchange pins of the LEFs | identical offsets and layers | macro 112 pairs, tile 56 pairs, on M4 at identical offsets | macro 112 pairs, tile 56 pairs, on M4 | `check-pins` in `signoff-clean-9` |
+| Scan | every chain shifts | tile 4 chains (2666 flops, 44 of them new), macro 36 chains (48,455 flops) | tile 4 chains (2657 flops), macro 36 chains (48,311 flops) | `check-scan` in `signoff-clean-9` |
+| Outline | at most 103,500 um2 (goal), about 3:1 | 549.504 x 188.190 um (2.92:1), 103,411 um2 | the same | `top-sign-eco-4` goals |
+| Tile outline | at most 3,660 um2 (goal) | 60.48 um square, 3,657.8 um2 | the same | `tile-sign-eco-5` goals |
+| Cells as placed | about 340,000 | 348,947 after placement (1.0's placement, kept); 16 x 21,027 + 44,881 = 381,313 as routed | 348,947; 379,777 as routed | `tile-sign-eco-5`, `top-sign-eco-4` |
+| Power | no limit | tile 10.43 mW, macro 278.12 mW at TT with each tile at 10.43 mW | tile 10.36 mW, macro 272.67 mW at TT (each tile at 10.09 mW) | `tile-sign-eco-5`, `top-sign-eco-4` |
+| Line and branch coverage | at least 90% | tile 96.9% and 96.0%, macro 98.5% and 97.5% | tile 96.9% and 96.0%, macro 98.5% and 97.5% | `tile-sign-eco-5`, `top-sign-eco-4` |
+| Mutants | 26 of 30, 14 of 20 in control | tile 96.7% and 95.0%, macro 96.7% and 85.0% | tile 96.7% and 95.0%, macro 96.7% and 85.0% | `tile-sign-eco-5`, `top-sign-eco-4` |
+| Equivalence of the final netlists | proved | the ECO'd tile's routed netlist proved against a fresh synthesis of the 1.2 RTL (`make eco-tile-equiv`, and `equiv`: 2666 of 2666 registers, 92 of 92 outputs); against the RTL (`rtl`) 2185 of 2666 register next states proved, and 481 of 8090 compare points (`u_back_rotate`) on 64 runs of 20,000 random cycles with no difference; the macro proved in full by both checks (5803 registers, 441 outputs), tiles at their pins | tile: `equiv` 2657 of 2657 registers; `rtl` 2176 of 2657 next states proved and 481 of 8063 points on random cycles; macro proved in full | `signoff-clean-9`, `tile-sign-eco-5`, `top-sign-eco-4` |
 
 Some figures of 1.2 are worse than 1.1's, all within their limits. The
 tile's setup slack at sign-off fell from +7.4 to +6.3 ps and its hold at
@@ -140,12 +138,9 @@ figure counts the registers at the macro's ports.
 
 ## Release 1.2
 
-Release 1.2 is commit `1b3e4d3`, judged on the build of the clean
-`make signoff` run `signoff-clean-8` of commit `ad352fe`, followed at
-`1b3e4d3` on the same build by the tile's whole sign-off and release
-run, and on a copy of that build by the own checks, `make handoff` and
-`make handoff-diff` (section Status gives the reason). The macro's
-release run was not run (open items below).
+Release 1.2 is commit `1b3e4d3`, judged on the clean `make signoff`
+run `signoff-clean-9` of commit `92944bd`, whose design, constraint and
+flow files are those of `1b3e4d3` (section Status). The tile's and the macro's release runs ran on that build, and `make handoff` and `make handoff-diff` on a copy of it at `92944bd`.
 
 Release 1.1 settled within 0.07 phase step on case `cfo`, which runs at
 `mu_freq` 8 alone. Its frequency fraction kept 6 bits of
@@ -190,36 +185,35 @@ tile run.
 ![The ECO over the routed 1.0 tile: 338 cells added (red), most of them beside the phase loop near the bottom edge, 4 removed (blue), 117 with another Vt (yellow), the two columns of exchange output registers among them, and the 2 um band of the abstract (green)](doc/img/eq_tile_eco.png)
 
 The picture is written by `make eco-tile` (`flow/lib/eco_picture.py`)
-from the 1.0 and the 1.2 DEF of `signoff-clean-8`; the file in
+from the 1.0 and the 1.2 DEF of `signoff-clean-9`; the file in
 `doc/img/` is a copy.
 
 | Item | Result | Run |
 |---|---|---|
+| Clean clone, `make signoff` at `92944bd` | exit 0 after 1 h 51 min: SIGNOFF PASS at both levels (`tile-sign-eco-5`, 28 checks; `top-sign-eco-4`, 29 checks); the faults on 1.0 and 1.1, ECO equivalence, layout difference, flat timing, clock reports, every own check, the abstract band check and the mutant proof pass | `signoff-clean-9` |
 | Clean clone, `make signoff` at `ad352fe` | exit 2 after 4 h 6 min, on three steps: the tile's sign-off FAIL on `sdc` alone (`tile-sign-eco-3`), the macro's FAIL on `levels` alone, which read that run (`top-sign-eco-3`, 28 passed), and the own checks' reference check, on the same stale registers; the faults on 1.0 and 1.1, ECO equivalence, layout difference, flat timing, clock reports, the other own checks, the abstract band check and the mutant proof pass | `signoff-clean-8` |
-| Settled phase error test on the 1.0 RTL | fails on all 16 tiles, and no other bench run fails | `make eco-fault` in `signoff-clean-8` |
-| Settled phase error runs on the 1.1 RTL | the two cases at `mu_freq` 15 fail, nothing else; the check rejects the 1.2 RTL | `make eco-fault-1-1`, `make eco-fault-1-1-bad` in `signoff-clean-8` |
-| Layout difference of the ECO'd tile against 1.0 | PASS: outline, rows, tracks, 250 pins and both supply nets equal; 338 logic cells added, 4 removed, 0 moved, 0 resized, 117 to another Vt; 110 nets rewired, 0 outside the ECO; a bad DEF rejected | `make eco-diff` in `signoff-clean-8` |
-| Equivalence of the ECO'd tile | proved against a fresh synthesis of the 1.2 RTL | `make eco-tile-equiv` in `signoff-clean-8` |
-| Abstract band check (`make eco-abstract`) | PASS: new regions of the abstract only on M3, M4, V2 and V3, none on M5 or an implant layer; the nearest macro shapes 0.463 um (M3) and 0.456 um (M4) away; a bad abstract rejected | `own-checks-1-2` |
-| Back rotation mutant (`make check-mutant-back-rotate`) | PASS: bit 7 held at 1 proved equivalent to the original at its ports, register by register; bit 8 held at 1 rejected as not equivalent | `own-checks-1-2` |
-| Tile release (`--release`) | SIGNOFF PASS, 29 checks, record 18 of 18 equal, at `1b3e4d3` | `tile-release-eco-3` |
-| Macro release (`--release`) | not run: the macro's routing check alone takes about 2 h 50 min, and the run could not end in this round | - |
-| Hand-off views (`make handoff`) | 18 files with their manifest at `1b3e4d3`, clean tree; lef abstract and pin match (112 pairs on M4) pass; gds cells fails on the two memories' empty cells, as in 1.0 (exit 2) | `handoff-1-2` |
-| Hand-off against 1.0 (`make handoff-diff`) | PASS, 0 faults: LEF, macro netlist and parasitics, pin plan and README equal to 1.0's; the GDS, Liberty views, tile netlist and parasitics, SDC headers and clock latency report changed for their listed reasons; a changed LEF rejected | `handoff-1-2` |
+| Settled phase error test on the 1.0 RTL | fails on all 16 tiles, and no other bench run fails | `make eco-fault` in `signoff-clean-9` |
+| Settled phase error runs on the 1.1 RTL | the two cases at `mu_freq` 15 fail, nothing else; the check rejects the 1.2 RTL | `make eco-fault-1-1`, `make eco-fault-1-1-bad` in `signoff-clean-9` |
+| Layout difference of the ECO'd tile against 1.0 | PASS: outline, rows, tracks, 250 pins and both supply nets equal; 338 logic cells added, 4 removed, 0 moved, 0 resized, 117 to another Vt; 110 nets rewired, 0 outside the ECO; a bad DEF rejected | `make eco-diff` in `signoff-clean-9` |
+| Equivalence of the ECO'd tile | proved against a fresh synthesis of the 1.2 RTL | `make eco-tile-equiv` in `signoff-clean-9` |
+| Abstract band check (`make eco-abstract`) | PASS: new regions of the abstract only on M3, M4, V2 and V3, none on M5 or an implant layer; the nearest macro shapes 0.463 um (M3) and 0.456 um (M4) away; a bad abstract rejected | `signoff-clean-9` |
+| Back rotation mutant (`make check-mutant-back-rotate`) | PASS: bit 7 held at 1 proved equivalent to the original at its ports, register by register; bit 8 held at 1 rejected as not equivalent | `signoff-clean-9` |
+| Tile release (`--release`) | SIGNOFF PASS, 29 checks, record 18 of 18 equal | `tile-release-eco-4` |
+| Macro release (`--release`) | SIGNOFF PASS, 30 checks, record 19 of 19 equal; routing check 4567 s | `top-release-eco-1` |
+| Hand-off views (`make handoff`) | 18 files with their manifest at `92944bd`, clean tree; lef abstract and pin match (112 pairs on M4) pass; gds cells fails on the two memories' empty cells, as in 1.0 (exit 2); 15 files equal release 1.2's manifest by SHA-256, and the GDS (date header) and the two SDC files at SS (equal size) differ | `handoff-1-3` |
+| Hand-off against 1.0 (`make handoff-diff`) | PASS, 0 faults: LEF, macro netlist and parasitics, pin plan and README equal to 1.0's; the GDS, Liberty views, tile netlist and parasitics, SDC headers and clock latency report changed for their listed reasons; a changed LEF rejected | `handoff-1-3` |
 | First candidate, `make signoff` at `6e60f8f` | exit 2 after 3 h 43 min, on the abstract band check alone: a new M5 shape of the tile's abstract 0.024 um from the macro's M5 wire of `net2221` over `u_tile_x1`, and new SLVT implant shapes in the band that the check cannot judge; SIGNOFF PASS at both levels (`tile-sign-eco-2`, `top-sign-eco-2`) | `signoff-clean-7` |
 
 The manifest of the 1.2 hand-off is kept as `runs/release_1_2_manifest.txt`.
 
 Open at release 1.2:
 
-- The macro's release run of release 1.2 has not been run.
-- Release 1.2 was not judged by one `make signoff` of its own commit.
-  The clean run `signoff-clean-8` is of `ad352fe`, whose tile sign-off
-  failed on its stale reference registers; the tile's sign-off of
-  `1b3e4d3` was moved by hand into the folder that the macro's sign-off
-  of that run reads, and the own checks, the tile's release run and the
-  hand-off were made on that build or a copy of it at `1b3e4d3`.
-  The macro's whole sign-off ended in SIGNOFF FAIL on `levels` alone, since that check read the tile's failing run (`top-sign-eco-3`); only `levels` was run again at `1b3e4d3`. A whole macro sign-off at `1b3e4d3`, about 3 h, has not been run, and until it passes the macro of release 1.2 is not signed off.
+- The hand-off manifest of release 1.2 (`runs/release_1_2_manifest.txt`) was written at `1b3e4d3` on the build of `signoff-clean-8`. The views of `signoff-clean-9` equal it but for the GDS's date header and two SDC files at SS, which differ at equal size; the earlier files were not kept, so that difference was not read line by line.
+- The sign-offs of release 1.2 ran on `92944bd`. The later commits
+  change documents and run records, and among them the specification's
+  part of the frequency fraction patch (`cdc0122`), so a fresh
+  `make signoff` of the current commit rebuilds the ECO from a patch
+  whose RTL, model and cases are unchanged; it has not been run.
 - The ECO's incremental routing still moves wires of the routed tile's
   nets that are neither in the band, on a short setup path nor on the
   clock tree (1341 nets with new wires, all of them moved by the router,
@@ -543,9 +537,10 @@ unless they name one.
   (`tile_back_rotate`), which sits below the rounding constant and never
   reaches the result. `make check-mutant-back-rotate` proves that mutant
   equivalent to the original module, register by register. In release
-  1.2 the tile's survivors are bit 8 of the live phase read, bit 11 of
-  the control's remaining count and that bit 7, and the macro's are the
-  four of release 1.0 (runs `tile-sign-eco-3` and `top-sign-eco-3`).
+  1.2 the tile's survivors are bit 8 of the live phase read and bit 11
+  of the control's remaining count, since sign-off itself now finds that
+  bit 7 equivalent, and the macro's are the four of release 1.0 (runs
+  `tile-sign-eco-5` and `top-sign-eco-4`).
 - The port budgets count from a named register at each corner, the one
   nearest the mean clock arrival on sign-off's own parasitics
   (`constraints/*_reference_corners.tcl`), and the layout stages from
@@ -629,11 +624,9 @@ parasitics of a sign-off run of that layout (its timing group is
 enough), and `make check-reference` judges them.
 
 Last `make signoff` from a clean clone, with an empty HOME and an empty
-build folder: run `signoff-clean-8` on commit `ad352fe`, with both
-record options (section Release 1.2). It ended after 4 h 6 min with exit 2: the tile's sign-off and the own reference check failed on the stale reference registers, and the macro's sign-off on `levels` alone, which read the tile's failing run. The tile's sign-off,
-release run, own checks and hand-off were then made at `1b3e4d3` on
-that build or a copy of it, as section Status says. The test command
-(`.ci/run`, that is `make -k ci`, in a fresh clone with an empty HOME)
-passed on `ad352fe` in 62 min (run `ci-check-2`); the commits after it
-change the tile's sign-off reference registers, documents and run
-records only.
+build folder: run `signoff-clean-9` on commit `92944bd`, with both
+record options (section Release 1.2). It ended after 1 h 51 min with
+exit 0. The test command (`.ci/run`, that is `make -k ci`, in a fresh
+clone with an empty HOME) passed on `cdc0122` in 32 min (run
+`ci-check-3`); the commits after it change documents and run records
+only.
