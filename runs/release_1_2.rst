@@ -317,6 +317,12 @@ checks and the record 19 of 19 equal (``top-release-eco-1``)::
    PASS  record       19 of 19 items passed
    PASS  routing      6 of 6 items passed, 4567 s
 
+A second clean ``make signoff``, of ``166297f`` (``signoff-clean-10``),
+whose frequency fraction patch carries the corrected words of section
+3.10, ended with exit 0 after 1 h 49 min: SIGNOFF PASS at both levels
+(routing check 4324 s), every recorded figure equal, the ECO'd tile's
+netlist equal by SHA-256, and every other step passing.
+
 6. Hand-off
 ===========
 
@@ -340,7 +346,5 @@ line, since the earlier files were not kept.
 7. Not Run
 ==========
 
-- A fresh ``make signoff`` of ``cdc0122`` or later, whose specification
-  patch differs from ``92944bd``'s in ``doc/plan.rst`` alone.
 - A keep-out for the new wires beside the tile's clock nets, which
   would avoid their coupling (section 3).

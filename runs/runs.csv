@@ -122,3 +122,4 @@ top-sign-eco-4,2026-12-23,eq_top,whole sign-off,16.8,0.0,7.8,-,0,5269.8,92944bd,
 tile-release-eco-4,2026-12-23,eq_tile,release sign-off,6.3,0.0,6.9,0,0,2627.9,92944bd,"signoff run --release -j 4 on the build of signoff-clean-9, beside the macro's release run: SIGNOFF PASS, 29 checks, record 18 of 18 equal"
 handoff-1-3,2026-12-23,eq_top,hand-off,-,-,-,-,-,-,92944bd,"make eco-handoff and make handoff-diff at 92944bd (clean tree) on a copy of the build of signoff-clean-9: 18 files; gds cells FAIL on the memories' empty cells (exit 2), lef abstract and pin match PASS; handoff-diff PASS 0 faults; against release 1.2's manifest 15 files equal by SHA-256, the GDS (its date header) and the func and shift SDC at SS differ, the SDC at equal size"
 top-release-eco-1,2026-12-23,eq_top,release sign-off,16.8,0.0,7.8,-,0,5269.8,92944bd,"signoff run --release -j 8 on the build of signoff-clean-9, reading tile-sign-eco-5: SIGNOFF PASS, 30 checks, record 19 of 19 equal; routing check 4567 s"
+signoff-clean-10,2026-12-24,both,make signoff from a clean clone,16.8,0.0,7.8,-,0,2627.9,166297f,"fresh clone, empty HOME and build, both record options, 8 jobs: exit 0 after 1 h 49 min; SIGNOFF PASS at both levels (tile 28 checks, macro 29 with levels on the same make's tile run, routing check 4324 s); every recorded figure equal to the committed record; ECO'd tile netlist equal to release 1.2's by SHA-256; faults, ECO equivalence, layout difference, flat timing (+5.8 ps SS, hold +8.0 ps FF), models, reference, reset, SLVT 17.96%, pins, scan, abstract band and mutant proof pass"

@@ -53,7 +53,10 @@ equivalence and layout difference, flat timing, the clock reports, the
 model comparison, the reference check, the four-state reset, SLVT
 share, pin match, scan shift through all chains of both levels, the
 abstract band check and the proof of the tile's surviving mutant pass
-in the same run. The release runs on the same build give SIGNOFF PASS at both levels with every recorded figure equal (`tile-release-eco-4`, 29 checks, 18 of 18; `top-release-eco-1`, 30 checks, 19 of 19), and `make handoff` and `make handoff-diff` at `92944bd` give the checks of every release (`handoff-1-3`). `signoff/pending` is empty. Commit
+in the same run. A second clean `make signoff`, of commit `166297f`,
+whose specification patch carries the corrected section 3.10, ended the
+same way, with exit 0 after 1 h 49 min and every recorded figure equal
+(`signoff-clean-10`). The release runs on the build of `signoff-clean-9` give SIGNOFF PASS at both levels with every recorded figure equal (`tile-release-eco-4`, 29 checks, 18 of 18; `top-release-eco-1`, 30 checks, 19 of 19), and `make handoff` and `make handoff-diff` at `92944bd` give the checks of every release (`handoff-1-3`). `signoff/pending` is empty. Commit
 `cdc0122` then corrected section 3.10 of the specification, in words
 alone (the patched RTL, model and cases are unchanged). The first
 candidate of 1.2, commit `6e60f8f`, passed sign-off at both levels but
@@ -190,6 +193,7 @@ from the 1.0 and the 1.2 DEF of `signoff-clean-9`; the file in
 
 | Item | Result | Run |
 |---|---|---|
+| Clean clone, `make signoff` at `166297f` | exit 0 after 1 h 49 min: SIGNOFF PASS at both levels (28 and 29 checks), every recorded figure equal to `signoff-clean-9`'s, every other step passing | `signoff-clean-10` |
 | Clean clone, `make signoff` at `92944bd` | exit 0 after 1 h 51 min: SIGNOFF PASS at both levels (`tile-sign-eco-5`, 28 checks; `top-sign-eco-4`, 29 checks); the faults on 1.0 and 1.1, ECO equivalence, layout difference, flat timing, clock reports, every own check, the abstract band check and the mutant proof pass | `signoff-clean-9` |
 | Clean clone, `make signoff` at `ad352fe` | exit 2 after 4 h 6 min, on three steps: the tile's sign-off FAIL on `sdc` alone (`tile-sign-eco-3`), the macro's FAIL on `levels` alone, which read that run (`top-sign-eco-3`, 28 passed), and the own checks' reference check, on the same stale registers; the faults on 1.0 and 1.1, ECO equivalence, layout difference, flat timing, clock reports, the other own checks, the abstract band check and the mutant proof pass | `signoff-clean-8` |
 | Settled phase error test on the 1.0 RTL | fails on all 16 tiles, and no other bench run fails | `make eco-fault` in `signoff-clean-9` |
@@ -209,11 +213,6 @@ The manifest of the 1.2 hand-off is kept as `runs/release_1_2_manifest.txt`.
 Open at release 1.2:
 
 - The hand-off manifest of release 1.2 (`runs/release_1_2_manifest.txt`) was written at `1b3e4d3` on the build of `signoff-clean-8`. The views of `signoff-clean-9` equal it but for the GDS's date header and two SDC files at SS, which differ at equal size; the earlier files were not kept, so that difference was not read line by line.
-- The sign-offs of release 1.2 ran on `92944bd`. The later commits
-  change documents and run records, and among them the specification's
-  part of the frequency fraction patch (`cdc0122`), so a fresh
-  `make signoff` of the current commit rebuilds the ECO from a patch
-  whose RTL, model and cases are unchanged; it has not been run.
 - The ECO's incremental routing still moves wires of the routed tile's
   nets that are neither in the band, on a short setup path nor on the
   clock tree (1341 nets with new wires, all of them moved by the router,
@@ -624,8 +623,8 @@ parasitics of a sign-off run of that layout (its timing group is
 enough), and `make check-reference` judges them.
 
 Last `make signoff` from a clean clone, with an empty HOME and an empty
-build folder: run `signoff-clean-9` on commit `92944bd`, with both
-record options (section Release 1.2). It ended after 1 h 51 min with
+build folder: run `signoff-clean-10` on commit `166297f`, with both
+record options (section Release 1.2). It ended after 1 h 49 min with
 exit 0. The test command (`.ci/run`, that is `make -k ci`, in a fresh
 clone with an empty HOME) passed on `cdc0122` in 32 min (run
 `ci-check-3`); the commits after it change documents and run records
